@@ -19,7 +19,7 @@ R1    The first plan sent the read data of eight       high      Bank and slot s
       buses to u_tile2 and u_tile3 across the                    the row. The u_tile2 and u_tile3 buses run in
       leftmost SRAM, about 1,725 wires against 984               the 19 um lower hub channel.
       usable M6 tracks.
-R2    After a core reset the first complete frame      high      A reference-valid flag, cleared by a core reset  core_reset, errors
+R2    After a core reset the first complete frame      high      A reference-valid flag, cleared by a core reset  core_reset, edges
       was searched against a slot not written since              and by a dropped frame. The first complete frame
       the reset, giving 192 vectors of stale or                  after it only becomes the reference.
       unknown data.
@@ -71,7 +71,7 @@ S2    The fabric drives ahb_hready high after          high      Address phases 
 S3    A clear in transfer erased a firing that         high      Each clear carries the log's RECEIVED count,     wake
       happened after software wrote it, so software              and the core clears only when that equals its
       slept with a record in the log.                            own record count.
-S5    A frame with more than 1,536 beats had started   medium    Beat 1,536 completes the frame and its results   errors
+S5    A frame with more than 1,536 beats had started   medium    Beat 1,536 completes the frame and its results   edges
       its search when the extra beat marked it as                stand. Later beats are discarded and only the
       dropped, so its results were undefined.                    next complete frame goes unsearched.
 ====  ===============================================  ========  ===============================================  ==============================

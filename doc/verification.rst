@@ -1,0 +1,247 @@
+========================
+Nowcast-OFW verification
+========================
+
+The top-level testbench ``ofw_tb`` drives ``ofw_top`` at its ports alone and
+checks every output against a reference model written from the
+specification (*Nowcast-OFW specification*) and the interface document
+(*Nowcast-OFW interface*). It does not look inside the design, and the only
+value it takes from the RTL is the sizing parameter ``ofw_pkg::NUM_DX``, which
+sets the model's search range. The same bench tests ``u_tile0`` to
+``u_tile7`` where they stand.
+
+Reference model
+===============
+
+``model/ofw_model_pkg.sv`` holds the function in plain SystemVerilog:
+
+* the exact SAD search with frame-edge exclusion and the tie-break
+  (``ofw_search``),
+* the 3x3 vote, the four line rules with the definition of a crossing, and
+  the event records of a frame (``ofw_frame_result``),
+* the pixel intake with frame numbers, reference-valid and the stream error
+  cases, which decides from the accepted beats which frames are searched
+  (``ofw_intake_model``),
+* the wake bits and the core's record count (``ofw_wake_model``), the
+  eight-entry log with DROPPED and RECEIVED (``ofw_log_model``), and the
+  register file with its masks, reset values and error responses
+  (``ofw_register_model``).
+
+A crossing follows its definition, so at NUM_DX 20 a +x rule also counts
+block ``bx = L+1`` with ``dx <= -9``, and a -x rule block ``bx = L-2`` with
+``dx = 9``.
+
+``tb/ofw_model_test.sv`` is the model's own self-test (top ``ofw_model_test``,
+about 25,000 checks). It shifts random frames by known motions at NUM_DX 12,
+16 and 20 and expects the offsets ``(-mx, -my)`` with SAD 0 wherever that
+candidate lies inside the frame. It compares the search with a second one that
+sorts every candidate, on frames of two and three grey levels where ties are
+common, and it checks the tie example of the specification, the edge
+exclusion on all four sides, the vote's neighbour counts at corners and edges,
+the crossing table, the crossing example at ``L = 8``, the intake's error
+cases and frame numbers, and the log's overflow counts.
+
+Testbench
+=========
+
+The bench runs the core clock from ``+period_ns`` (1.0 ns) and the fabric
+clock at 4.0 ns with a start offset taken from ``+seed``. The runs
+``random``, ``both_resets`` and ``handshake_resets`` use a fabric period of
+4.013 ns, so the fabric edges drift across the core cycle. Asynchronous
+resets are placed at least 40 ps away from both clocks' edges.
+
+Frames are built in the bench from textured, flat, striped and checkered
+objects that move over a background, which may pan and may carry noise of up
+to 24 grey levels per frame. The stream driver keeps a beat offered until it is
+taken and can insert random gaps. Beats that the design accepts, as seen at
+the port, feed the model's intake.
+
+The AHB-Lite side is a master on an interconnect with two slaves.
+``ahb_hready`` is high while no data phase is pending and in reset, follows
+``ahb_hreadyout`` only in this slave's data phase, and follows a second slave
+with zero to three wait states in that slave's data phase. The master pipelines transfers, uses
+NONSEQ and SEQ, and can insert IDLE and BUSY cycles with ``ahb_hsel`` high,
+random addresses and random write data outside the data phase. Some runs
+send writes to the second slave at configuration addresses, which this slave
+must ignore. A transfer can be queued for the first cycle after
+``fab_rst_n`` rises.
+
+Checkers
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - checker
+     - rule
+   * - vectors
+     - Every ``vec_valid`` is compared field by field (bx, by, dx, dy, SAD,
+       moving) with the model, for all 192 blocks of every searched frame in
+       raster order. A pulse with no searched frame pending fails, and so does
+       a searched frame that has not given its 192 vectors 3,000 cycles after
+       its last beat or the previous frame's end. Every other ``vec_`` output
+       is zero without ``vec_valid``.
+   * - configuration
+     - A frame is checked with the configuration that the fabric held 64 core
+       cycles before the frame's last beat, and with every later change that
+       lands before the latest possible search start, 140 cycles before the
+       frame's first vector (block (0,0) is voted only once block (1,1) is
+       searched). The frame must match one of them in every moving flag, and
+       its records must not depend on which.
+   * - event log
+     - The log is read over AHB after each frame, or at set points, once the
+       records of a retired frame have had 300 ns to arrive. LEVEL, DROPPED,
+       RECEIVED and every record are compared with the model, and a read of
+       the empty log must return zero. After a reset that met records on
+       their way, a core reset may deliver a leading part of them, a fabric
+       reset a trailing part, and both resets any contiguous part.
+   * - wake
+     - ``wake_irq`` must equal the OR of ``wake_rules`` in every cycle. 200 ns
+       after each frame's last vector and after each clear, ``wake_rules``
+       must hold one of the values the model allows. A bit may only fall
+       within 200 ns of a clear or in a core reset.
+   * - STATUS
+     - The wake bits must equal a value that ``wake_rules`` held in the last
+       ten fabric cycles. CFG_BUSY must be high in a read that follows a
+       configuration write and in the first read after a fabric reset, and low
+       150 fabric cycles after the last write or reset.
+   * - AHB responses
+     - Every response is compared with the register model. An ERROR must take
+       two cycles, the first with ``ahb_hreadyout`` low. OKAY transfers and
+       IDLE or BUSY cycles must have no wait state, except for transfers taken
+       within eight fabric cycles of the fabric reset's release, which must end
+       within eight cycles. ``ahb_hreadyout`` must be high from the second
+       fabric edge of a reset on.
+   * - pixel stream
+     - ``pix_ready`` must be low in every cycle with ``core_rst_n`` low and high
+       12 cycles after its release. No beat may be taken more than 48 cycles
+       before the last vector of the frame whose search a complete frame waits
+       for.
+   * - outputs known
+     - No output may be unknown once the reset has acted. Verilator is
+       two-state, so this check only acts in four-state simulation.
+
+Each run has a watchdog. A run prints ``BENCH PASS`` as its last line when
+every check passed, and ``BENCH FAIL`` with the first mismatch otherwise.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 32 18
+
+   * - run
+     - drives
+     - checks beyond the checkers
+     - covers
+   * - ``workload``
+     - seven frames back to back at full rate, six moving objects (one in
+       columns 0 to 15, one in the last block column), a panning background,
+       four rules, a clear and a drain after every frame
+     - six searched frames, prints ``FIGURE frame_cycles N``, the longest
+       interval between consecutive frames' last vectors
+     - throughput, R7, R9, R10
+   * - ``random``
+     - random objects over the whole frame with one across every edge and
+       corner, random gaps, random rules, threshold and MIN_AGREE writes at
+       random times, second-slave and IDLE traffic (``+seed``)
+     - five searched frames
+     - search, vote, rules, configuration by frame
+   * - ``rules``
+     - the crossing example (content at 54..69 moving to 56..71), one object
+       per direction over its own line, the same objects reversed, spans,
+       empty span, MIN_COUNT 0 and above the count, disabled rules, still
+       frames, motion of 10 and 9 pixels past a line
+     - the model's records are held to counts worked out by hand, for
+       example 3 for ``L = 8`` in the example and 6 with the second column
+       at NUM_DX 20
+     - R3, R9, S1
+   * - ``wake``
+     - a clear with the stream stopped, then 22 clears swept from about 30 ns
+       before to 400 ns after a frame's last vector
+     - a clear before the firing leaves the fired bit, one written after the
+       firing but before its record is in the log is ignored, a later one
+       acts, and each outcome occurs
+     - R4, S3
+   * - ``config``
+     - register reset values, masks and read-back, CFG_BUSY, two writes before
+       one snapshot, threshold, MIN_AGREE and rule writes 150 ns into a frame
+       with frames back to back, one write in the 64-cycle window, VEC_EN off
+       for three frames
+     - for each mid-frame write the bench asserts that the new values would
+       change a moving flag or a record of the frame's last 17 blocks
+     - R8, VEC_EN
+   * - ``core_reset``
+     - random traffic, then core resets of 20 ns in mid-frame, in the first
+       cycle of a new beat stream, while a complete frame waits, in the vote
+       of row 11, with a short frame after, and with records in the log
+     - wake clear after each reset, log kept, RECEIVED back at 0
+     - R2, R5, R6, core reset alone
+   * - ``fab_reset``
+     - fabric resets of 20 ns in mid-frame, one with a write, a read of ID and
+       a read of STATUS queued for the first cycle after the release, and one
+       of 600 ns over a frame's end
+     - registers back at reset values, the first transfers performed, records
+       of the long reset delivered, wake state kept, a clear after the reset
+       acts
+     - R5, S2, fabric reset alone
+   * - ``both_resets``
+     - both resets of 20 ns with skews of 0, 6.3, -7.9, 12.1 and -2.2 ns in
+       mid-search, rule writes queued for the first cycle after the release
+     - the queued writes performed, wake clear
+     - both resets
+   * - ``handshake_resets``
+     - 36 resets (core, fabric, both in turn) with frames running. Half are
+       swept from 0 to 44 ns after a configuration write, half from 0 to 88 ns
+       after the vote of block (0,11), which comes about 16 ns before the
+       frame's last vector. After a fabric reset a write is queued for the
+       first cycle.
+     - SAD_THRESHOLD read back after each, log drained after each, CFG_BUSY
+       low at the end
+     - resets in each cycle of a crossing
+   * - ``errors``
+     - every address from 0x000 to 0x03F at every size, read and write,
+       except word reads of LOG_DATA and LOG_STATUS, addresses up to 0xFFF,
+       second-slave and IDLE traffic, with four records in the log
+     - no error changes a register or removes a record, and the next frames
+       still match
+     - AHB errors
+   * - ``log``
+     - twelve records into the log, reads of the empty log, 48 reads while a
+       frame's records arrive, the same with a full log
+     - LOG_STATUS 0x000C0408 after twelve records, every record once and in
+       order, with a full log the records read and the DROPPED count agree
+     - log, requests that meet
+   * - ``edges``
+     - 300 beats before the first pix_sof, pix_sof after 700 beats, after
+       1,535 beats and twice in a row, 40 beats past 1,536, then 35% gaps and
+       full rate
+     - three dropped frames in the model, frames after a drop not searched
+     - R2 (short frame), S5, back-pressure
+
+The runs take about 11 s together with Verilator 5.046 on one thread at the
+RTL's NUM_DX of 20. ``wake`` and ``handshake_resets`` take between 2 and 3 s
+each, and every other run under 1 s.
+
+Running
+=======
+
+The bench builds with ``verilator --binary --timing`` from the design's files,
+the plain-write SRAM model, a model of the kit clock gate, and then
+``model/ofw_model_pkg.sv``, ``tb/ofw_scene_pkg.sv``, ``tb/ofw_tb_pkg.sv`` and
+``tb/ofw_tb.sv``. Each run is ``+test=NAME``, with ``+seed=N`` where the run
+draws random values, and the sign-off command adds ``+period_ns=1``. The
+model's self-test builds from ``model/ofw_model_pkg.sv`` and
+``tb/ofw_model_test.sv`` alone and ends with ``MODEL PASS``.
+
+Not covered
+===========
+
+The bench does not reach RECEIVED wrapping at 256 or DROPPED saturating at
+255, and it does not fill the core's queue of four records, which needs the
+fabric side held in reset over more than four firings. The unknown-value
+checks only act in a four-state simulator. Scan is not driven. The model's
+search was run at NUM_DX 12 and 16 only in its self-test, because the bench
+follows the RTL's single value.
