@@ -153,10 +153,15 @@ Runs
      - the crossing example (content at 54..69 moving to 56..71), one object
        per direction over its own line, the same objects reversed, spans,
        empty span, MIN_COUNT 0 and above the count, disabled rules, still
-       frames, motion of 10 and 9 pixels past a line
+       frames, motion of 10 and 9 pixels past a line, and -x and -y objects
+       that end at the last column or row before a line (``L-1``) or start at
+       the first one beyond it (``L``), twice, with the rules of each
+       direction in RULE0 and RULE1 and then in RULE2 and RULE3
      - the model's records are held to counts worked out by hand, for
        example 3 for ``L = 8`` in the example and 6 with the second column
-       at NUM_DX 20
+       at NUM_DX 20; in the edge case the objects in ``L-1`` count 4 for
+       their -x and -y rules and those in ``L`` count nothing, so a rule
+       that reads the edge one block off moves a record to the other rule
      - R3, R9, S1
    * - ``wake``
      - a clear with the stream stopped, then 22 clears swept from about 30 ns
@@ -217,13 +222,16 @@ Runs
    * - ``edges``
      - 300 beats before the first pix_sof, pix_sof after 700 beats, after
        1,535 beats and twice in a row, 40 beats past 1,536, then 35% gaps and
-       full rate
-     - three dropped frames in the model, frames after a drop not searched
+       full rate, then a flat black area followed by the same area white,
+       with three white pixels in the black one
+     - three dropped frames in the model, frames after a drop not searched,
+       at least 12 vectors with a SAD of 8,192 or more; the white frame
+       alone gives 42, from 9,164 to 16,320, won at every dy from -4 to 3
      - R2 (short frame), S5, back-pressure
 
 The runs take about 11 s together with Verilator 5.046 on one thread at the
 RTL's NUM_DX of 20. ``wake`` and ``handshake_resets`` take between 2 and 3 s
-each, and every other run under 1 s.
+each, and every other run about 1 s or less.
 
 Running
 =======
@@ -245,3 +253,17 @@ fabric side held in reset over more than four firings. The unknown-value
 checks only act in a four-state simulator. Scan is not driven. The model's
 search was run at NUM_DX 12 and 16 only in its self-test, because the bench
 follows the RTL's single value.
+
+Three kinds of internal change cannot show at the ports, and no run aims at
+them:
+
+* a tile's result register that loads in every cycle rather than only at
+  ``best_valid``, since the hub takes the result only in the cycle after it
+  is loaded;
+* a handshake receiver that captures the configuration copy or the clear's
+  RECEIVED again while the request stays high. The copy is held over that
+  time, and a copy that changed before the request fell would land a few
+  cycles early, inside the margin that the per-frame configuration rule and
+  the clear's timing leave open;
+* reference SRAM reads in idle steps, since a read changes no word and an
+  SRAM in the reference role is never written.

@@ -190,6 +190,7 @@ module ofw_tb;
   int retired_frames = 0;
   int searched_frames = 0;
   int vectors_seen = 0;
+  int high_sad_vectors = 0;
   realtime last_vector_time = 0;
   int last_vector_number = -1;
   realtime longest_interval = 0;
@@ -405,6 +406,7 @@ module ofw_tb;
       foreach (f.alive[k]) f.alive[k] = f.voted[k].vectors[n].moving == got.moving || k == 0;
     end
 
+    if (expected.sad >= 8192) high_sad_vectors++;
     last_vector = got;
     last_vector_frame = f.number;
     vectors_seen++;
@@ -1380,6 +1382,35 @@ module ofw_tb;
     frame += 2;
     settle();
 
+    // Edge column and row of the -x and -y tests. Each object is two blocks
+    // deep and moves 2 pixels a frame towards its line. The one in columns
+    // 2..3 ends at L-1 of the line at 4, the one in columns 10..11 starts at
+    // L of the line at 10, so reading the edge one block off moves the count
+    // from one rule to the other. Rows 2..3 and 8..9 do the same for the -y
+    // lines at 4 and 8. The second pass swaps the rule pairs, because each
+    // rule has its own crossing test.
+    scene = still_scene(67);
+    sprite = new(18, 8, 16, 32, -2, 0, TEXTURE, 68);
+    scene.add(sprite);
+    sprite = new(82, 48, 16, 32, -2, 0, TEXTURE, 69);
+    scene.add(sprite);
+    sprite = new(40, 18, 32, 16, 0, -2, TEXTURE, 70);
+    scene.add(sprite);
+    sprite = new(32, 66, 40, 16, 0, -2, TEXTURE, 72);
+    scene.add(sprite);
+    write_rules(make_rule(DIR_NEG_X, 4, 0, 11, 1), make_rule(DIR_NEG_X, 10, 0, 11, 1),
+                make_rule(DIR_NEG_Y, 4, 0, 15, 1), make_rule(DIR_NEG_Y, 8, 0, 15, 1));
+    directed[frame + 1] = {record_of(frame + 1, 0, 4), record_of(frame + 1, 2, 4)};
+    queue_scene(scene, 0, 2);
+    frame += 2;
+    settle();
+    write_rules(make_rule(DIR_NEG_Y, 8, 0, 15, 1), make_rule(DIR_NEG_Y, 4, 0, 15, 1),
+                make_rule(DIR_NEG_X, 10, 0, 11, 1), make_rule(DIR_NEG_X, 4, 0, 11, 1));
+    directed[frame + 1] = {record_of(frame + 1, 1, 4), record_of(frame + 1, 3, 4)};
+    queue_scene(scene, 0, 2);
+    frame += 2;
+    settle();
+
     // disabled rules, and still frames where every block has the zero vector
     write_rules(make_rule(DIR_POS_X, 4, 0, 11, 1, 0), make_rule(DIR_POS_X, 0, 0, 11, 1),
                 make_rule(DIR_POS_Y, 0, 0, 15, 1), make_rule(DIR_NEG_X, 0, 0, 11, 1));
@@ -1997,6 +2028,28 @@ module ofw_tb;
     gap_percent = 0;
     queue_scene(scene, 15, 3);
     settle();
+
+    // A flat black area, then the same area white: blocks well inside it
+    // find SAD 16,320 at every offset, and those on its rim fall in between.
+    // Three white pixels in the black area each leave one best candidate of
+    // SAD 16,065, at dy -4 for block (6,5), dy -2 for (7,7) and dy 3 for
+    // (8,5), so high SADs also come through tiles other than dy 0.
+    begin
+      ofw_scene dark = still_scene(73);
+      ofw_scene bright = still_scene(73);
+      sprite = new(32, 24, 56, 48, 0, 0, FLAT, 74, 0);
+      dark.add(sprite);
+      sprite = new(32, 24, 56, 48, 0, 0, FLAT, 74, 255);
+      bright.add(sprite);
+      dark.render(0, frame_buffer);
+      frame_buffer[36][8 * 50 +: 8] = 8'd255;
+      frame_buffer[54][8 * 60 +: 8] = 8'd255;
+      frame_buffer[50][8 * 66 +: 8] = 8'd255;
+      queue_beats(0, BEATS - 1, 1);
+      queue_scene(bright, 0, 1);
+      settle();
+      if (high_sad_vectors < 12) fail($sformatf("only %0d vectors with a SAD of 8,192 or more", high_sad_vectors));
+    end
   endtask
 
   // Test selection
