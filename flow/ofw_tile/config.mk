@@ -18,3 +18,5 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 include $(TILE_SCRIPTS)/synth.mk
 include $(TILE_SCRIPTS)/floorplan.mk
 include $(TILE_SCRIPTS)/place.mk
+include $(TILE_SCRIPTS)/cts.mk
+include $(TILE_SCRIPTS)/route.mk

@@ -8,5 +8,5 @@ export CORE_AREA = 1.08 1.08 75.06 75.06
 
 export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/free_test_inputs.tcl
-export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export PDN_TCL = $(TILE_SCRIPTS)/pdn.tcl

@@ -1,4 +1,4 @@
-# Scan flops in place of the tile's flops
+# Scan flops in place of every flop but the reset synchronizers
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,9 +10,8 @@ if {$scan_enable eq "NULL"} {
   $scan_enable_port connect $scan_enable
 }
 
-# SDFHxN keeps the D, CLK and QN of DFFHQNxN, so each flop keeps its function
-# and drive. odb can't swap masters with different pins, so each flop is
-# rebuilt under its own name.
+# SDFHxN keeps the D, CLK and QN of DFFHQNxN. odb can't swap masters with
+# different pins, so each flop is rebuilt under its own name.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -38,18 +37,19 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# every register must now be a scan flop
+# The reset synchronizers keep their asynchronous flops, which have no scan
+# twin. Every other register must now be a scan flop.
 set left {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDFL|DHL|DLL)} $master_name]} {
+  if {[regexp {^(DFF|SDFL|DHL|DLL)} $master_name] && ![string match *reset_sync* [$inst getName]]} {
     lappend left "[$inst getName] ($master_name)"
   }
 }
 if {[llength $left]} {
-  utl::error FLW 901 "[llength $left] registers have no scan twin: [lrange $left 0 9]"
+  utl::error FLW 951 "[llength $left] registers have no scan twin: [lrange $left 0 9]"
 }
 if {$swapped == 0} {
-  utl::error FLW 902 "no flop was swapped for a scan flop"
+  utl::error FLW 952 "no flop was swapped for a scan flop"
 }
-utl::info FLW 903 "scan swap: $swapped flops are SDFH scan flops, SE on scan_en"
+utl::info FLW 953 "scan swap: $swapped flops are SDFH scan flops, SE on scan_en"

@@ -1,0 +1,173 @@
+# Nowcast-OFW build, run from the project root
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: FORCE
+FORCE:
+
+# A stage stamp is rewritten only when the digest of its inputs changes, so a
+# stage reruns on a change of content and not on a fresh checkout's dates.
+update_stamp = mkdir -p $(@D); sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
+
+# search tile
+TILE_NUM_DX := $(shell sed -n "s/.*parameter int NUM_DX = \([0-9]*\);.*/\1/p" rtl/ofw_pkg.sv)
+TILE_VARIANT = dx$(TILE_NUM_DX)
+TILE_WORK = build/ofw_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/ofw_tile/$(TILE_VARIANT)
+TILE_STAMPS = $(TILE_WORK)/stamps/$(TILE_VARIANT)
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ofw_tile/config.mk WORK_HOME=$(TILE_WORK) \
+	FLOW_VARIANT=$(TILE_VARIANT) TILE_NUM_DX=$(TILE_NUM_DX)
+
+TILE_RTL = $(shell jq -r '.files[]' designs/ofw_tile.json)
+TILE_SYNTH_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/synth.mk designs/ofw_tile.json \
+	$(TILE_RTL) constraints/ofw_tile_func.sdc
+TILE_FLOORPLAN_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/floorplan.mk \
+	flow/ofw_tile/free_test_inputs.tcl flow/common/scan_swap.tcl flow/ofw_tile/pdn.tcl
+TILE_PLACE_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/place.mk flow/ofw_tile/scan_stitch.tcl \
+	flow/ofw_tile/scan_check.tcl flow/ofw_tile/pins.tcl flow/ofw_tile/post_place.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-image tile-early
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-image: $(TILE_WORK)/$(TILE_VARIANT)_place.png
+
+$(TILE_STAMPS)/synth: FORCE
+	@$(call update_stamp,$(TILE_SYNTH_INPUTS))
+
+$(TILE_STAMPS)/floorplan: FORCE
+	@$(call update_stamp,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_STAMPS)/place: FORCE
+	@$(call update_stamp,$(TILE_PLACE_INPUTS))
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place
+	$(TILE_ORFS) do-place
+
+$(TILE_WORK)/$(TILE_VARIANT)_place.png: $(TILE_RESULTS)/3_place.odb flow/ofw_tile/image.tcl
+	TILE_ODB=$< TILE_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ofw_tile/image.tcl
+
+tile-early: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/ofw_tile.toml -j 8 -D variant=$(TILE_VARIANT) \
+		--early $(TILE_RESULTS)/3_place.odb --out build/signoff_early_tile
+
+# placed tile: legal placement and connected supplies, and the check on a bad copy
+tile-check-placed: $(TILE_RESULTS)/3_place.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_placed.tcl
+
+tile-check-placed-bad: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(TILE_WORK)/cases
+	IN_ODB=$< OUT_ODB=$(TILE_WORK)/cases/open_supply.odb \
+		openroad -no_init -no_splash -exit tests/cases/check_placed_open_supply.tcl > $(TILE_WORK)/cases/open_supply.log 2>&1
+	grep -q "^disconnected " $(TILE_WORK)/cases/open_supply.log || { echo "open_supply: no bad input made"; exit 1; }
+	CHECK_ODB=$(TILE_WORK)/cases/open_supply.odb openroad -no_init -no_splash -exit scripts/check_placed.tcl \
+		>> $(TILE_WORK)/cases/open_supply.log 2>&1 && { echo "open_supply: the check passed a bad input"; exit 1; } || true
+	grep -q "^check_placed: FAIL, " $(TILE_WORK)/cases/open_supply.log || { echo "open_supply: no verdict"; exit 1; }
+	grep "^check_placed: FAIL" $(TILE_WORK)/cases/open_supply.log
+
+# tile clock tree, routing, GDS and the views for the top, at 4 threads
+TILE_THREADS = 4
+TILE_VIEWS = $(TILE_WORK)/views
+TILE_VIEW_FILES = $(TILE_VIEWS)/ofw_tile.lef $(TILE_VIEWS)/ofw_tile_slow.lib $(TILE_VIEWS)/ofw_tile_fast.lib
+
+TILE_CTS_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/cts.mk flow/ofw_tile/cts_setup.tcl \
+	flow/ofw_tile/cts_repair.tcl flow/ofw_tile/free_test_inputs.tcl flow/ofw_tile/stage_report.tcl \
+	constraints/ofw_tile_func.sdc
+TILE_ROUTE_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/route.mk flow/ofw_tile/route_layers.tcl \
+	flow/ofw_tile/global_route_report.tcl flow/ofw_tile/detail_route.tcl flow/ofw_tile/stage_report.tcl
+TILE_FINAL_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/route.mk flow/ofw_tile/final_report.tcl \
+	flow/ofw_tile/stage_report.tcl
+
+.PHONY: tile-cts tile-route tile-final tile-views
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
+tile-views: $(TILE_VIEW_FILES)
+
+$(TILE_STAMPS)/cts: FORCE
+	@$(call update_stamp,$(TILE_CTS_INPUTS))
+
+$(TILE_STAMPS)/route: FORCE
+	@$(call update_stamp,$(TILE_ROUTE_INPUTS))
+
+$(TILE_STAMPS)/final: FORCE
+	@$(call update_stamp,$(TILE_FINAL_INPUTS))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) do-route
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) do-finish do-gds
+
+# one corner a session, from the final database and its SPEF
+$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/ofw_tile/views.tcl constraints/ofw_tile_func.sdc
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) TILE_ODB=$(TILE_RESULTS)/6_final.odb \
+		TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_SDC=constraints/ofw_tile_func.sdc \
+		openroad -no_init -no_splash -threads $(TILE_THREADS) -exit flow/ofw_tile/views.tcl \
+			> $(TILE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+include flow/ofw_top/ofw_top.mk
+
+# CI: function checks of both levels beside the tile's flow through placement,
+# then the early sign-off of both levels and the layout checks with their bad inputs
+CI_WORK = build/ci
+CI_SIGNOFF = signoff run -j 6
+
+.PHONY: ci ci-function ci-layout ci-function-tile ci-function-top
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
+	$(CI_SIGNOFF) signoff/ofw_tile.toml --only lock,design,bench,mutants --out $(CI_WORK)/function_tile
+
+ci-function-top: ci-function-tile
+	$(CI_SIGNOFF) signoff/ofw_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/function_top
+
+ci-layout:
+	$(MAKE) tile-place tile-check-placed tile-check-placed-bad tile-check-floorplan tile-check-floorplan-bad
+	$(CI_SIGNOFF) signoff/ofw_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_WORK)/early_tile
+	$(MAKE) top-synth
+	$(CI_SIGNOFF) signoff/ofw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_WORK)/early_top
+
+# tile floorplan and scan targets, and the same check on a copy with a pin moved
+$(TILE_WORK)/settings.tcl: flow/ofw_tile/config.mk $(TILE_STAMPS)/floorplan $(TILE_STAMPS)/place
+	$(TILE_ORFS) vars > /dev/null
+	cp $(TILE_WORK)/objects/asap7/ofw_tile/$(TILE_VARIANT)/vars.tcl $@
+
+tile-check-floorplan: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings.tcl
+	CHECK_LEVEL=tile CHECK_ODB=$< CHECK_SETTINGS=$(TILE_WORK)/settings.tcl \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+tile-check-floorplan-bad: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings.tcl
+	mkdir -p $(TILE_WORK)/cases
+	for case in tests/cases/check_floorplan_tile_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		IN_ODB=$< OUT_ODB=$(TILE_WORK)/cases/$$name.odb OUT_SETTINGS=$(TILE_WORK)/cases/$$name.settings.tcl \
+		openroad -no_init -no_splash -exit $$case > $(TILE_WORK)/cases/$$name.log 2>&1 || { echo "$$name: no bad input made"; exit 1; }; \
+		CHECK_LEVEL=tile CHECK_ODB=$(TILE_WORK)/cases/$$name.odb \
+		CHECK_SETTINGS="$(TILE_WORK)/settings.tcl $(TILE_WORK)/cases/$$name.settings.tcl" \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >> $(TILE_WORK)/cases/$$name.log 2>&1 && \
+			{ echo "$$name: the check passed a bad input"; exit 1; }; \
+		grep -q "^check_floorplan: FAIL, " $(TILE_WORK)/cases/$$name.log || \
+			{ echo "$$name: the check stopped without a verdict"; tail -5 $(TILE_WORK)/cases/$$name.log; exit 1; }; \
+		echo "$$name: failed as expected"; grep "^check_floorplan: FAIL" $(TILE_WORK)/cases/$$name.log; \
+	done

@@ -1,0 +1,11 @@
+# Final figures with the SPEF on each corner
+
+# The stock report reads the SPEF once, without a corner, and its fast-corner
+# hold then reads a few ps worse than sign-off's. Read against each corner,
+# it comes closer.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+source [file join [file dirname [info script]] stage_report.tcl]
+tile_stage_report final

@@ -1,0 +1,113 @@
+# ofw_top targets, included by the project Makefile
+
+TOP_WORK = build/ofw_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofw_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_VIEWS = $(TOP_WORK)/tile_views
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS)
+TOP_GRT_ITERATIONS ?= 50
+TOP_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+# The tile views come from the tile's placed database until it is routed.
+TOP_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
+TOP_TILE_VIEWS = $(TOP_VIEWS)/ofw_tile.lef $(TOP_VIEWS)/ofw_tile_slow.lib $(TOP_VIEWS)/ofw_tile_typical.lib \
+	$(TOP_VIEWS)/ofw_tile_fast.lib
+
+TOP_RTL = $(shell jq -r '.files[]' designs/ofw_top.json)
+TOP_SYNTH_INPUTS = flow/ofw_top/config.mk flow/ofw_top/synth.mk designs/ofw_top.json \
+	$(TOP_RTL) constraints/ofw_top_func.sdc
+TOP_FLOORPLAN_INPUTS = flow/ofw_top/floorplan.mk flow/ofw_top/plan.tcl flow/ofw_top/floorplan.tcl \
+	flow/ofw_top/macros.tcl flow/ofw_top/pdn.tcl flow/ofw_top/pins.tcl flow/ofw_top/free_test_inputs.tcl \
+	flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/scan_stitch.tcl
+
+.PHONY: top-views top-synth top-floorplan top-place top-grt top-early top-cells \
+	top-check-floorplan top-check-floorplan-bad
+
+top-views: $(TOP_TILE_VIEWS)
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-grt: $(TOP_WORK)/grt/ofw_top_grt.odb
+
+$(TOP_STAMPS)/synth: FORCE
+	@$(call update_stamp,$(TOP_SYNTH_INPUTS))
+
+$(TOP_STAMPS)/floorplan: FORCE
+	@$(call update_stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place: FORCE
+	@$(call update_stamp,$(TOP_PLACE_INPUTS))
+
+# The tile's database is followed by its digest, so that building the top
+# never starts the tile's own flow.
+$(TOP_STAMPS)/tile: FORCE
+	@test -f $(TOP_TILE_ODB) || { echo "no tile database $(TOP_TILE_ODB): run the tile flow first"; exit 1; }
+	@$(call update_stamp,$(TOP_TILE_ODB))
+
+# tile abstract and timing views, one corner per session
+$(TOP_TILE_VIEWS) &: $(TOP_STAMPS)/tile flow/ofw_top/tile_views.tcl constraints/ofw_tile_func.sdc
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_ODB) \
+		TILE_SDC=constraints/ofw_tile_func.sdc \
+		$(TOP_OPENROAD) flow/ofw_top/tile_views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || \
+		{ tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+$(TOP_WORK)/outline.mk: $(TOP_VIEWS)/ofw_tile.lef flow/ofw_top/outline.tcl flow/ofw_top/plan.tcl
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef TILE_LEF=$< \
+	SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef OUTLINE_FILE=$@ \
+	$(TOP_OPENROAD) flow/ofw_top/outline.tcl
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_TILE_VIEWS) $(TOP_WORK)/outline.mk
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_WORK)/outline.mk
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-place
+
+# cells by module, from synthesis with the hierarchy kept
+top-cells: $(TOP_RESULTS)/1_synth.odb
+	sed -n '/=== design hierarchy ===/,/^$$/p' $(TOP_REPORTS)/synth_stat.txt | grep -v ofw_clock_gate
+
+# global route after placement, congestion over the SRAM row
+$(TOP_WORK)/grt/ofw_top_grt.odb: $(TOP_RESULTS)/3_place.odb flow/ofw_top/global_route.tcl flow/ofw_top/plan.tcl
+	mkdir -p $(TOP_WORK)/grt
+	PLACED_ODB=$< PLACED_SDC=constraints/ofw_top_func.sdc GRT_DIR=$(TOP_WORK)/grt TOP_SCRIPTS=flow/ofw_top \
+	TILE_SLOW_LIB=$(TOP_VIEWS)/ofw_tile_slow.lib GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads 8 -gui flow/ofw_top/global_route.tcl < /dev/null \
+		> $(TOP_WORK)/grt/global_route.log 2>&1 || { tail -20 $(TOP_WORK)/grt/global_route.log; exit 1; }
+	test -f $@
+
+top-early: $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/ofw_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top
+
+# Floorplan and scan targets, and the same check on copies that each case
+# under tests/cases makes bad. Every case must fail.
+$(TOP_WORK)/settings.tcl: flow/ofw_top/config.mk $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/place
+	$(TOP_ORFS) vars > /dev/null
+	cp $(TOP_WORK)/objects/asap7/ofw_top/base/vars.tcl $@
+
+top-check-floorplan: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/settings.tcl
+	CHECK_LEVEL=top CHECK_ODB=$< CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
+	$(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+top-check-floorplan-bad: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/settings.tcl
+	mkdir -p $(TOP_WORK)/cases
+	for case in tests/cases/check_floorplan_top_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		IN_ODB=$< OUT_ODB=$(TOP_WORK)/cases/$$name.odb OUT_SETTINGS=$(TOP_WORK)/cases/$$name.settings.tcl \
+		$(TOP_OPENROAD) $$case > $(TOP_WORK)/cases/$$name.log 2>&1 || { echo "$$name: no bad input made"; exit 1; }; \
+		CHECK_LEVEL=top CHECK_ODB=$(TOP_WORK)/cases/$$name.odb \
+		CHECK_SETTINGS="$(TOP_WORK)/settings.tcl $(TOP_WORK)/cases/$$name.settings.tcl" \
+		$(TOP_OPENROAD) scripts/check_floorplan.tcl >> $(TOP_WORK)/cases/$$name.log 2>&1 && \
+			{ echo "$$name: the check passed a bad input"; exit 1; }; \
+		grep -q "^check_floorplan: FAIL, " $(TOP_WORK)/cases/$$name.log || \
+			{ echo "$$name: the check stopped without a verdict"; tail -5 $(TOP_WORK)/cases/$$name.log; exit 1; }; \
+		echo "$$name: failed as expected"; grep "^check_floorplan: FAIL" $(TOP_WORK)/cases/$$name.log; \
+	done
