@@ -479,22 +479,28 @@ Floorplan
 
 Over a tile only M7 is free for the top, and M7 is vertical, so a bus can
 cross a tile only north or south. The hub is therefore a band the full width
-of the block, with every tile straight above or below it. The figures below
-are first estimates for a tile of about 85 x 85 um (27,000 cells of about
-0.14 um2 at 52%). The outlines are set from the first synthesis and fixed at
-RTL freeze.
+of the block, with every tile straight above or below it.
 
-=================  ==============================  =====================================
-region             place (x, y in um)              contents
-=================  ==============================  =====================================
-bounding box       380 x 388                        
-notch              x > 190, y > 194                 the sensor-hub microcontroller
-bottom row         y 0 to 85                        u_tile0 to u_tile3 at x 0, 97, 194, 291, R0
-lower hub channel  y 85 to 104, full width          buses to u_tile2 and u_tile3
-hub band           y 104 to 194, full width         hub logic at x < 175, SRAM row at x 175 to 380
-upper arm          x < 190, y 206 to 388            u_tile4 and u_tile5 (y 206 to 291), u_tile6
-                                                    and u_tile7 (y 303 to 388), all MX
-=================  ==============================  =====================================
+The tile outline comes from its synthesized area at NUM_DX = 20 (2,845 um2)
+at 52%: a core of 73.98 um square in a die of 76.14 um. The floorplan script
+derives every place below from the tile's LEF. Tile pitches are the tile plus
+the 12 um channel, rounded down to the grid of sites and M5 tracks (0.432 um)
+across and of rows (0.27 um) upward, so no channel exceeds 12 um. That gives
+a pitch of 88.128 um across and 88.02 um upward.
+
+=================  ====================================  =====================================
+region             place (x, y in um, origin bottom left) contents
+=================  ====================================  =====================================
+bounding box       340.524 x 361.80                       
+notch              x > 170.23, y > 185.41                 the sensor-hub microcontroller
+bottom row         y 0.27 to 76.41                        u_tile0 to u_tile3 at x 0, 88.128,
+                                                          176.256, 264.384, R0
+lower hub channel  y 76.41 to 95.41, full width           buses to u_tile2 and u_tile3
+hub band           y 95.41 to 185.41, full width          hub logic at x < 133, SRAM row at
+                                                          x 133.3 to 338.5
+upper arm          x < 164.3, y 197.37 to 361.53          u_tile4, u_tile5 (y 197.37), u_tile6,
+                                                          u_tile7 (y 285.39), all MX
+=================  ====================================  =====================================
 
 The SRAMs stand upright (16.72 x 84 um, pins on M4 on one side) in mirrored
 pairs that share a pin channel, under the notch. Over an SRAM only M5 to M7

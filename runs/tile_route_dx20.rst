@@ -1,0 +1,42 @@
+=================================
+Tile to GDS at NUM_DX = 20
+=================================
+
+Run on the flow of commit a7136f7, four threads, from the placed tile of the
+placement record. A second run from the clock tree on gave the same final
+database bit for bit.
+
+The clock tree was built with clock wires estimated on M5 and a 60 ps slew
+target. The flow then reads the SDC again with the tree built, frees the test
+inputs once more (reading the SDC brings back their case analysis), and
+repairs setup and hold with a 15 ps hold margin before legalizing. Global
+route used adjustments of 0.45 on M2, 0.3 on M3 and 0.15 on M4 to M6.
+
+=======  ================  =============  =================  ==========  ========  ===
+stage    setup WNS at SS   hold at FF     skew, insertion    clock slew  overflow  DRC
+=======  ================  =============  =================  ==========  ========  ===
+place    +14.6, TNS 0      -0.3 (ideal)                                              
+cts      +3.1, TNS 0       +14.9          73, 240 to 313     29.1 ps                 
+grt      -4.6, TNS -18.0   +15.0          73, 247 to 320     33.7 ps     0          
+route                                                                              0
+final    +32.8, TNS 0      +4.6           74, 218 to 292     29.8 ps                 
+=======  ================  =============  =================  ==========  ========  ===
+
+Detailed route went from 5,584 violations to 964, 700, 10 and 0. The tree
+added 1,091 hold buffers.
+
+``signoff run signoff/ofw_tile.toml --only timing,layout`` on the final
+database passed all 13 checks it ran (placement, grid, routing, parasitics,
+electrical, slack, corners, clocks, constrained, exceptions, sdc, power, ir):
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns 0.030133    hold_slack_func_FF_ns 0.006414
+   clock_latency_ns 0.252   clock_skew_ns 0.040   clock_slew_ps 22.5
+   power_mw 10.73   ir_drop_pct 0.233   utilisation_pct 59.0   placed_cells 27,549
+
+The worst setup path at SS is ``core_rst_n`` into a clock gate's enable, the
+worst hold path ``cur_dx_ok[9]`` into its input register. The hold margin of
+6.4 ps is thin against the 4 to 6 ps by which flat timing at the top reads
+worse than the block alone, so the next run raises the hold margin. DRC and
+LVS were not run, and the top does not yet use these routed views.
