@@ -171,3 +171,24 @@ tile-check-floorplan-bad: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings.tcl
 			{ echo "$$name: the check stopped without a verdict"; tail -5 $(TILE_WORK)/cases/$$name.log; exit 1; }; \
 		echo "$$name: failed as expected"; grep "^check_floorplan: FAIL" $(TILE_WORK)/cases/$$name.log; \
 	done
+
+# the bench at another NUM_DX (design review R7), on a copy of the RTL
+BENCH_DX ?= 12
+BENCH_DX_WORK = build/bench_dx$(BENCH_DX)
+BENCH_FILES = $(shell jq -r '.bench.files[]' designs/ofw_top.json)
+
+bench-dx:
+	rm -rf $(BENCH_DX_WORK)
+	mkdir -p $(BENCH_DX_WORK)/rtl
+	cp rtl/*.sv $(BENCH_DX_WORK)/rtl/
+	sed -i 's/parameter int NUM_DX = [0-9]*;/parameter int NUM_DX = $(BENCH_DX);/' $(BENCH_DX_WORK)/rtl/ofw_pkg.sv
+	grep -q "NUM_DX = $(BENCH_DX);" $(BENCH_DX_WORK)/rtl/ofw_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+		--Mdir $(BENCH_DX_WORK)/obj --top-module ofw_tb -o bench \
+		tb/models/ICGx1_ASAP7_75t_R.v model/fakeram_256x128.v \
+		$(patsubst rtl/%,$(BENCH_DX_WORK)/rtl/%,$(TOP_RTL)) $(BENCH_FILES) > $(BENCH_DX_WORK)/build.log 2>&1
+	for run in workload random edges; do \
+		$(BENCH_DX_WORK)/obj/bench +test=$$run +seed=1 +period_ns=1 > $(BENCH_DX_WORK)/$$run.log 2>&1; \
+		grep -v "^- " $(BENCH_DX_WORK)/$$run.log | tail -1 | grep -q "^BENCH PASS" || { echo "NUM_DX $(BENCH_DX): $$run failed"; tail -3 $(BENCH_DX_WORK)/$$run.log; exit 1; }; \
+		echo "NUM_DX $(BENCH_DX): $$run passed"; grep FIGURE $(BENCH_DX_WORK)/$$run.log || true; \
+	done

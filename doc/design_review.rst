@@ -36,8 +36,8 @@ R5    A write issued in the first cycle after          high      ahb_hreadyout h
 R6    A register behind a clock gate whose enable is   high      Every gate's enable is ORed with its domain's    four-state reset run (open),
       low in reset never sees an edge in reset, so it            reset in ``ofw_clock_gate``.                     core_reset
       stays unknown at power-up.
-R7    At NUM_DX = 20, word column 0 is nobody's        medium    The first block of each row is loaded afresh,    edges, and the model run at
-      newest column, so blocks 0 to 2 searched stale             from idle-step reads of word 0 at NUM_DX = 20.   NUM_DX 12 and 20 (open)
+R7    At NUM_DX = 20, word column 0 is nobody's        medium    The first block of each row is loaded afresh,    edges at NUM_DX 20, and
+      newest column, so blocks 0 to 2 searched stale             from idle-step reads of word 0 at NUM_DX = 20.   make bench-dx at NUM_DX 12
       pixels.
 R8    With frames back to back, a threshold written    medium    Configuration and rule counters are tagged by    config
       in mid-frame applied to the previous frame's               frame and switch at the vote stage's first vote

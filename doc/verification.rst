@@ -250,9 +250,11 @@ Not covered
 The bench does not reach RECEIVED wrapping at 256 or DROPPED saturating at
 255, and it does not fill the core's queue of four records, which needs the
 fabric side held in reset over more than four firings. The unknown-value
-checks only act in a four-state simulator. Scan is not driven. The model's
-search was run at NUM_DX 12 and 16 only in its self-test, because the bench
-follows the RTL's single value.
+checks only act in a four-state simulator. Scan is not driven. The bench
+follows the RTL's single value of NUM_DX. ``make bench-dx BENCH_DX=12``
+builds it on a copy of the RTL with NUM_DX = 12 and runs workload, random and
+edges, which all passed (frame_cycles 1,548). The other runs carry cases
+written for NUM_DX = 20 and were not run there.
 
 Three kinds of internal change cannot show at the ports, and no run aims at
 them:

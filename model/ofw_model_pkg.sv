@@ -2,8 +2,8 @@
 
 package ofw_model_pkg;
 
-  // Horizontal offsets per tile. The planned value is 16; a build that
-  // sizes the tiles differently defines OFW_NUM_DX to the RTL's value.
+  // Horizontal offsets per tile. The bench builds its search with the RTL's
+  // ofw_pkg::NUM_DX; this default serves the model's own test.
 `ifdef OFW_NUM_DX
   localparam int NUM_DX = `OFW_NUM_DX;
 `else
