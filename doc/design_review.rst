@@ -20,8 +20,8 @@ R1    The first plan sent the read data of eight       high      Bank and slot s
       leftmost SRAM, about 1,725 wires against 984               the 19 um lower hub channel.
       usable M6 tracks.
 R2    After a core reset the first complete frame      high      A reference-valid flag, cleared by a core reset  core_reset, edges
-      was searched against a slot not written since              and by a dropped frame. The first complete frame
-      the reset, giving 192 vectors of stale or                  after it only becomes the reference.
+      was searched against a slot not written since              and by a dropped frame. The first complete
+      the reset, giving 192 vectors of stale or                  frame after it only becomes the reference.
       unknown data.
 R3    A person walking right gives ``dx = -4``, so a   high      The vector port keeps the offset, the rules use  rules
       +x rule that tested ``dx >= 1`` fired for the              the motion ``(-dx, -dy)``. The sign is stated

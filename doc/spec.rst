@@ -309,7 +309,7 @@ crossing between the hub and a tile gets one full cycle.
 ====  ===============================================  =====
 edge  register                                         level
 ====  ===============================================  =====
-0     SRAM samples the address of the last reference read  hub
+0     SRAM samples the last reference read's address    hub
 1     selected read word, beside the SRAMs              hub
 2     window row at position 7, the row-bus launch      hub
 3     tile input (crossing)                             tile
@@ -398,16 +398,16 @@ Crossings
 Every signal between the two domains crosses through a synchronizer
 (``ofw_sync``, two flip-flops) or as data held stable under one.
 
-================  ==========  ===============================================
-crossing          direction   scheme
-================  ==========  ===============================================
-configuration     fab to core  snapshot register, four-phase request and acknowledge
-wake clear        fab to core  RECEIVED count, four-phase request and acknowledge
-event records     core to fab  record register, four-phase request and acknowledge
-wake status       core to fab  ``wake_irq`` and ``wake_rules`` levels, one synchronizer each
-core reset        core to fab  internal core reset, synchronizer
-fabric reset      fab to core  internal fabric reset, synchronizer
-================  ==========  ===============================================
+================  ===========  ===============================================
+crossing          direction    scheme
+================  ===========  ===============================================
+configuration     fab to core   snapshot register, four-phase request and acknowledge
+wake clear        fab to core   RECEIVED count, four-phase request and acknowledge
+event records     core to fab   record register, four-phase request and acknowledge
+wake status       core to fab   ``wake_irq`` and ``wake_rules`` levels, one synchronizer each
+core reset        core to fab   internal core reset, synchronizer
+fabric reset      fab to core   internal fabric reset, synchronizer
+================  ===========  ===============================================
 
 Any write to CTRL, SAD_THRESHOLD, MIN_AGREE or a RULE register, the release of
 the fabric reset, and a core reset seen from the fabric side each mark the
@@ -488,19 +488,19 @@ the 12 um channel, rounded down to the grid of sites and M5 tracks (0.432 um)
 across and of rows (0.27 um) upward, so no channel exceeds 12 um. That gives
 a pitch of 88.128 um across and 88.02 um upward.
 
-=================  ====================================  =====================================
-region             place (x, y in um, origin bottom left) contents
-=================  ====================================  =====================================
-bounding box       340.524 x 361.80                       
-notch              x > 170.23, y > 185.41                 the sensor-hub microcontroller
-bottom row         y 0.27 to 76.41                        u_tile0 to u_tile3 at x 0, 88.128,
-                                                          176.256, 264.384, R0
-lower hub channel  y 76.41 to 95.41, full width           buses to u_tile2 and u_tile3
-hub band           y 95.41 to 185.41, full width          hub logic at x < 133, SRAM row at
-                                                          x 133.3 to 338.5
-upper arm          x < 164.3, y 197.37 to 361.53          u_tile4, u_tile5 (y 197.37), u_tile6,
-                                                          u_tile7 (y 285.39), all MX
-=================  ====================================  =====================================
+=================  ======================================  ======================================
+region             place (x, y in um, origin bottom left)  contents
+=================  ======================================  ======================================
+bounding box       340.524 x 361.80
+notch              x > 170.262, y > 185.41                 the sensor-hub microcontroller
+bottom row         y 0.27 to 76.41                         u_tile0 to u_tile3 at x 0, 88.128,
+                                                           176.256 and 264.384, R0
+lower hub channel  y 76.41 to 95.41, full width            buses to u_tile2 and u_tile3
+hub band           y 95.41 to 185.41, full width           hub logic at x < 156, SRAM row at
+                                                           x 156.03 to 338.51, y 101.38
+upper arm          x < 164.27, y 197.37 to 361.53          u_tile4, u_tile5 (y 197.37), u_tile6,
+                                                           u_tile7 (y 285.39), all MX
+=================  ======================================  ======================================
 
 The SRAMs stand upright (16.72 x 84 um, pins on M4 on one side) in mirrored
 pairs that share a pin channel, under the notch. Over an SRAM only M5 to M7

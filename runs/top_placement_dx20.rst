@@ -14,21 +14,21 @@ The planned size in the limits is 38,000, twice the estimate, so the
 synthesized netlist stays inside the size check's bar of 57,000. The
 reference window is most of the difference.
 
-================  =====  ====================================================
-unit              cells  what the cells are
-================  =====  ====================================================
-u_ref_window      13,958 positions, staging, store and tails, 5,219 flops
-u_vote            5,861  vector buffer 3,752, rules 891, vote 1,218
-u_frame_store     4,324  SRAM pins, selects and the three read words
-u_reduce          1,608  hub result registers and two compare rounds
-u_core_cross      968    
-u_regfile         797    
-u_scheduler       639    
-u_cur_row         525    
-u_intake          509    
-u_slot_ctrl       143    
-total             30,303 with the clock gates and reset synchronizers
-================  =====  ====================================================
+================  ======  ====================================================
+unit              cells   what the cells are
+================  ======  ====================================================
+u_ref_window      13,958  positions, staging, store and tails, 5,219 flops
+u_vote            5,861   vector buffer 3,752, rules 891, vote 1,218
+u_frame_store     4,324   SRAM pins, selects and the three read words
+u_reduce          1,608   hub result registers and two compare rounds
+u_core_cross      968     
+u_regfile         797     
+u_scheduler       639     
+u_cur_row         525     
+u_intake          509     
+u_slot_ctrl       143     
+total             30,303  with the clock gates and reset synchronizers
+================  ======  ====================================================
 
 Each window flop is a DFFHQN with an inverter on its output until the scan
 swap, which roughly doubles the window's count against its flops. We leave
