@@ -143,7 +143,7 @@ ci-function-top: ci-function-tile
 	$(CI_SIGNOFF) signoff/ofw_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/function_top
 
 ci-layout:
-	$(MAKE) tile-place tile-check-placed tile-check-placed-bad tile-check-floorplan tile-check-floorplan-bad
+	$(MAKE) four-state four-state-bad tile-place tile-check-placed tile-check-placed-bad tile-check-floorplan tile-check-floorplan-bad
 	$(CI_SIGNOFF) signoff/ofw_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_WORK)/early_tile
 	$(MAKE) top-synth
 	$(CI_SIGNOFF) signoff/ofw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_WORK)/early_top
@@ -192,3 +192,29 @@ bench-dx:
 		grep -v "^- " $(BENCH_DX_WORK)/$$run.log | tail -1 | grep -q "^BENCH PASS" || { echo "NUM_DX $(BENCH_DX): $$run failed"; tail -3 $(BENCH_DX_WORK)/$$run.log; exit 1; }; \
 		echo "NUM_DX $(BENCH_DX): $$run passed"; grep FIGURE $(BENCH_DX_WORK)/$$run.log || true; \
 	done
+
+# four-state reset run in Icarus, and the same run with gates closed in reset
+FOUR_STATE_WORK = build/four_state
+FOUR_STATE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define four_state_run
+	iverilog -g2012 -o $(1)/run.vvp -s ofw_four_state_tb $(FOUR_STATE_CELLS) model/fakeram_256x128.v \
+		$(2) tb/ofw_four_state_tb.sv > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; exit 1; }
+	timeout 600 vvp -n $(1)/run.vvp > $(1)/run.log 2>&1 || { tail -5 $(1)/run.log; exit 1; }
+endef
+
+four-state:
+	mkdir -p $(FOUR_STATE_WORK)
+	$(call four_state_run,$(FOUR_STATE_WORK),$(TOP_RTL))
+	tail -2 $(FOUR_STATE_WORK)/run.log
+	grep -q "^FOUR STATE PASS" $(FOUR_STATE_WORK)/run.log
+
+four-state-bad:
+	rm -rf $(FOUR_STATE_WORK)/bad
+	mkdir -p $(FOUR_STATE_WORK)/bad/rtl
+	cp rtl/*.sv $(FOUR_STATE_WORK)/bad/rtl/
+	sed -i -f tests/cases/four_state_gate_without_reset.sed $(FOUR_STATE_WORK)/bad/rtl/ofw_clock_gate.sv
+	! cmp -s rtl/ofw_clock_gate.sv $(FOUR_STATE_WORK)/bad/rtl/ofw_clock_gate.sv
+	$(call four_state_run,$(FOUR_STATE_WORK)/bad,$(patsubst rtl/%,$(FOUR_STATE_WORK)/bad/rtl/%,$(TOP_RTL)))
+	tail -2 $(FOUR_STATE_WORK)/bad/run.log
+	grep -q "^FOUR STATE FAIL" $(FOUR_STATE_WORK)/bad/run.log

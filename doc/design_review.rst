@@ -33,7 +33,7 @@ R5    A write issued in the first cycle after          high      ahb_hreadyout h
       fab_rst_n rises was answered OKAY while the                internal reset in its data phase. pix_ready is
       slave was still in reset, and a beat could be              gated by the asynchronously asserted
       taken in the cycle core_rst_n falls.                       synchronizer output.
-R6    A register behind a clock gate whose enable is   high      Every gate's enable is ORed with its domain's    four-state reset run (open),
+R6    A register behind a clock gate whose enable is   high      Every gate's enable is ORed with its domain's    make four-state (Icarus),
       low in reset never sees an edge in reset, so it            reset in ``ofw_clock_gate``.                     core_reset
       stays unknown at power-up.
 R7    At NUM_DX = 20, word column 0 is nobody's        medium    The first block of each row is loaded afresh,    edges at NUM_DX 20, and

@@ -250,7 +250,13 @@ Not covered
 The bench does not reach RECEIVED wrapping at 256 or DROPPED saturating at
 255, and it does not fill the core's queue of four records, which needs the
 fabric side held in reset over more than four firings. The unknown-value
-checks only act in a four-state simulator. Scan is not driven. The bench
+checks of this bench only act in a four-state simulator, so a separate
+Icarus run, ``make four-state`` (``tb/ofw_four_state_tb.sv``), starts the
+whole top from unknown state, sends three frames, resets both domains for
+20 ns in mid-frame and sends three more. It fails if any control output, AHB
+response or hub control signal is unknown after a reset has acted, or if not
+exactly 768 vectors come out. ``make four-state-bad`` runs it on a copy whose
+clock gates stay closed in reset, which must fail, and does. Both are in CI. Scan is not driven. The bench
 follows the RTL's single value of NUM_DX. ``make bench-dx BENCH_DX=12``
 builds it on a copy of the RTL with NUM_DX = 12 and runs workload, random and
 edges, which all passed (frame_cycles 1,548). The other runs carry cases
