@@ -88,3 +88,13 @@ band's left part with every row bus leaving from there, and the lower channel
 carrying both tile buses and the SRAMs' address and data. The first changes to
 try are a wider lower channel and the launch registers of u_tile2 and u_tile3
 moved under the SRAM row's left end, both judged again at global route.
+
+Supplies
+========
+
+The project's supply check on this placed database finds 3,274 placement
+repair buffers (6,548 pins) with open VDD and VSS pins. The tiles and SRAMs
+are connected, and check_power_grid finds each net in one piece. The tile's
+flow met the same fault and got a ``global_connect`` after detailed
+placement; the top's flow now has one too, and the next top placement will
+show it.

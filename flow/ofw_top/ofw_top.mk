@@ -21,7 +21,7 @@ TOP_SYNTH_INPUTS = flow/ofw_top/config.mk flow/ofw_top/synth.mk designs/ofw_top.
 TOP_FLOORPLAN_INPUTS = flow/ofw_top/floorplan.mk flow/ofw_top/plan.tcl flow/ofw_top/floorplan.tcl \
 	flow/ofw_top/macros.tcl flow/ofw_top/pdn.tcl flow/ofw_top/pins.tcl flow/ofw_top/free_test_inputs.tcl \
 	flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/scan_stitch.tcl
+TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/scan_stitch.tcl flow/ofw_top/post_place.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-grt top-early top-cells \
 	top-check-floorplan top-check-floorplan-bad
