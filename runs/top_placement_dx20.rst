@@ -79,15 +79,33 @@ u_sram7  307.4  203   20.6%
 u_sram8  330.2  0     0.0%
 =======  =====  ====  ================
 
-The route does not converge, though. After 50 extra iterations overflow
-remained, in the left half of the hub band and in the lower hub channel under
-the SRAM row, where the buses to u_tile2 and u_tile3 and the SRAM pin
-channels meet. The placer's own estimate had 35% of its bins overflowed. This
-is open. The causes to work on next are the window's 5,219 flops packed in the
-band's left part with every row bus leaving from there, and the lower channel
-carrying both tile buses and the SRAMs' address and data. The first changes to
-try are a wider lower channel and the launch registers of u_tile2 and u_tile3
-moved under the SRAM row's left end, both judged again at global route.
+The route does not converge, though. After 50 extra iterations (about 75
+minutes on eight threads) the router stopped with overflow left:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        979105   184095     18.80%          1 /  0 /   5
+   M4        957571   230152     24.03%          1 /  0 /   7
+   M6        811806   189049     23.29%          2 /  0 / 350
+   Total    6581556  1170494     17.78%          4 /  0 / 362
+   tns max -97.35
+   wns max -55.37
+
+The overflow sits in the left half of the hub band and in the lower hub
+channel under the SRAM row (``ofw_top_congestion_grt.png``), where the buses
+to u_tile2 and u_tile3 and the SRAM pin channels meet, mostly on M6. The
+placer's own estimate had 35% of its bins overflowed. The worst setup path at
+global route is not functional: ``u_tile6/scan_out`` to the ``scan_out[6]``
+pin, an unbuffered 360 um net (75 fF, 495 ps slew) that repair after the
+clock tree will buffer.
+
+This is open. The causes to work on next are the window's 5,219 flops packed
+in the band's left part with every row bus leaving from there, and the lower
+channel carrying both tile buses and the SRAMs' address and data on M6. The
+first changes to try are a wider lower channel and the launch registers of
+u_tile2 and u_tile3 moved under the SRAM row's left end, both judged again at
+global route.
 
 Supplies
 ========
