@@ -14,7 +14,8 @@ tile trials (six)            ofw_tile   synthesis    -191..  see rec.  not run  
 tile dx16                    ofw_tile   placement    +56.1   0         not run    not run   n/a    2,387    tile_synthesis_trials.rst
 tile dx20                    ofw_tile   placement    +14.6   0         not run    not run   n/a    3,000    tile_placement_dx20.rst
 top dx20                     ofw_top    placement    +28.3   0         not run    not run   n/a    64,314   top_placement_dx20.rst
-top dx20                     ofw_top    global rte   -55.4   -97.4     not run    362       n/a    64,314   top_placement_dx20.rst
+top dx20, first              ofw_top    global rte   n/a     n/a       not run    0         n/a    64,314   top_placement_dx20.rst
+top dx20, views corrected    ofw_top    global rte   -42     -42       not run    362       n/a    64,314   top_placement_dx20.rst
 tile dx20                    ofw_tile   final        +30.1   0         +6.4       0         0      3,204    tile_route_dx20.rst
 mutants                      ofw_top    RTL          n/a     n/a       n/a        n/a       n/a    n/a      mutants_first.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

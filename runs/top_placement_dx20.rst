@@ -79,8 +79,12 @@ u_sram7  307.4  203   20.6%
 u_sram8  330.2  0     0.0%
 =======  =====  ====  ================
 
-The route does not converge, though. After 50 extra iterations (about 75
-minutes on eight threads) the router stopped with overflow left:
+Two global routes ran at NUM_DX 20. The first (38 minutes) converged to 0
+overflows; its congestion map is ``ofw_top_congestion_grt.png``. The second
+ran on the next placement, after the tile views' clock latency was corrected
+(the placed tile's unbuffered clock had put 3,785 ps of latency into its
+timing model) and the functional scan budgets were changed. After 50 extra
+iterations (1 h 22 min on eight threads) it stopped with overflow left:
 
 .. code-block:: text
 
@@ -92,13 +96,19 @@ minutes on eight threads) the router stopped with overflow left:
    tns max -97.35
    wns max -55.37
 
-The overflow sits in the left half of the hub band and in the lower hub
-channel under the SRAM row (``ofw_top_congestion_grt.png``), where the buses
-to u_tile2 and u_tile3 and the SRAM pin channels meet, mostly on M6. The
-placer's own estimate had 35% of its bins overflowed. The worst setup path at
-global route is not functional: ``u_tile6/scan_out`` to the ``scan_out[6]``
-pin, an unbuffered 360 um net (75 fF, 495 ps slew) that repair after the
-clock tree will buffer.
+The 362 overflows sit in 16 gcells around x 220 to 230, y 60 to 100, at the
+top edge of u_tile2 and in the lower hub channel under u_sram3 and u_sram4,
+mostly on M6. The -55.4 ps endpoint is ``scan_out[6]``, timed against the
+old functional scan budget. Without it the worst functional path at global
+route is -42 ps, at ``u_frame_store/jit_word[126]``. The placement that
+followed (budgets final) has +37 ps and TNS 0 at SS, and has not been
+routed.
+
+The router also blocks the layer above a macro's highest obstruction. With
+the tile's LEF obstructing M6, M7 over the tiles was closed and a route gave
+6,559 overflows. The tile abstract now obstructs up to M5 only, and the top
+puts its own M6 obstruction over each tile. The tile's hand-off LEF needs the
+same treatment.
 
 This is open. The causes to work on next are the window's 5,219 flops packed
 in the band's left part with every row bus leaving from there, and the lower
