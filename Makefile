@@ -77,7 +77,8 @@ tile-check-placed-bad: $(TILE_RESULTS)/3_place.odb
 # tile clock tree, routing, GDS and the views for the top, at 4 threads
 TILE_THREADS = 4
 TILE_VIEWS = $(TILE_WORK)/views
-TILE_VIEW_FILES = $(TILE_VIEWS)/ofw_tile.lef $(TILE_VIEWS)/ofw_tile_slow.lib $(TILE_VIEWS)/ofw_tile_fast.lib
+TILE_VIEW_FILES = $(TILE_VIEWS)/ofw_tile.lef $(TILE_VIEWS)/ofw_tile_slow.lib $(TILE_VIEWS)/ofw_tile_typical.lib \
+	$(TILE_VIEWS)/ofw_tile_fast.lib
 
 TILE_CTS_INPUTS = flow/ofw_tile/config.mk flow/ofw_tile/cts.mk flow/ofw_tile/cts_setup.tcl \
 	flow/ofw_tile/cts_repair.tcl flow/ofw_tile/free_test_inputs.tcl flow/ofw_tile/stage_report.tcl \
@@ -115,7 +116,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final
 # one corner a session, from the final database and its SPEF
 $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/ofw_tile/views.tcl constraints/ofw_tile_func.sdc
 	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) TILE_ODB=$(TILE_RESULTS)/6_final.odb \
 		TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_SDC=constraints/ofw_tile_func.sdc \
 		openroad -no_init -no_splash -threads $(TILE_THREADS) -exit flow/ofw_tile/views.tcl \
@@ -137,10 +138,10 @@ ci:
 ci-function: ci-function-tile ci-function-top
 
 ci-function-tile:
-	$(CI_SIGNOFF) signoff/ofw_tile.toml --only lock,design,bench,mutants --out $(CI_WORK)/function_tile
+	$(CI_SIGNOFF) signoff/ofw_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_WORK)/function_tile
 
 ci-function-top: ci-function-tile
-	$(CI_SIGNOFF) signoff/ofw_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/function_top
+	$(CI_SIGNOFF) signoff/ofw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_WORK)/function_top
 
 ci-layout:
 	$(MAKE) four-state four-state-bad tile-place tile-check-placed tile-check-placed-bad tile-check-floorplan tile-check-floorplan-bad
@@ -171,6 +172,12 @@ tile-check-floorplan-bad: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings.tcl
 			{ echo "$$name: the check stopped without a verdict"; tail -5 $(TILE_WORK)/cases/$$name.log; exit 1; }; \
 		echo "$$name: failed as expected"; grep "^check_floorplan: FAIL" $(TILE_WORK)/cases/$$name.log; \
 	done
+
+# the same checks on the final tile layout, with its utilization
+tile-check-final: $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/settings.tcl
+	CHECK_LEVEL=tile CHECK_STAGE=final CHECK_ODB=$(TILE_RESULTS)/6_final.odb CHECK_SETTINGS=$(TILE_WORK)/settings.tcl \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(TILE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # the bench at another NUM_DX (design review R7), on a copy of the RTL
 BENCH_DX ?= 12
@@ -218,3 +225,6 @@ four-state-bad:
 	$(call four_state_run,$(FOUR_STATE_WORK)/bad,$(patsubst rtl/%,$(FOUR_STATE_WORK)/bad/rtl/%,$(TOP_RTL)))
 	tail -2 $(FOUR_STATE_WORK)/bad/run.log
 	grep -q "^FOUR STATE FAIL" $(FOUR_STATE_WORK)/bad/run.log
+
+# the project's own checks on the final layouts
+include $(wildcard make/*.mk)

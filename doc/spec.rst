@@ -491,15 +491,15 @@ a pitch of 88.128 um across and 88.02 um upward.
 =================  ======================================  ======================================
 region             place (x, y in um, origin bottom left)  contents
 =================  ======================================  ======================================
-bounding box       340.524 x 361.80
-notch              x > 170.262, y > 185.41                 the sensor-hub microcontroller
+bounding box       340.524 x 369.63
+notch              x > 170.262, y > 193.41                 the sensor-hub microcontroller
 bottom row         y 0.27 to 76.41                         u_tile0 to u_tile3 at x 0, 88.128,
                                                            176.256 and 264.384, R0
-lower hub channel  y 76.41 to 95.41, full width            buses to u_tile2 and u_tile3
-hub band           y 95.41 to 185.41, full width           hub logic at x < 156, SRAM row at
-                                                           x 156.03 to 338.51, y 101.38
-upper arm          x < 164.27, y 197.37 to 361.53          u_tile4, u_tile5 (y 197.37), u_tile6,
-                                                           u_tile7 (y 285.39), all MX
+lower hub channel  y 76.41 to 103.41, full width           buses to u_tile2 and u_tile3
+hub band           y 103.41 to 193.41, full width          hub logic at x < 156, SRAM row at
+                                                           x 156.03 to 338.51, y 109.39
+upper arm          x < 164.27, y 205.20 to 369.36          u_tile4, u_tile5 (y 205.20), u_tile6,
+                                                           u_tile7 (y 293.22), all MX
 =================  ======================================  ======================================
 
 The SRAMs stand upright (16.72 x 84 um, pins on M4 on one side) in mirrored
@@ -508,7 +508,9 @@ are free, and only M6 runs east and west: 84 um / 0.064 um = 1,312 tracks, 984
 usable at the platform's 0.25 adjustment. Bank and slot selection is therefore
 done beside the SRAMs, and only the selected words (two reference words and one
 current word, 384 bits, 39% of those tracks) cross the row. The buses to
-u_tile2 and u_tile3 run east in the lower hub channel. Wake and vector pins
+u_tile2 and u_tile3 run east in the lower hub channel, which is 27 um tall
+because at 19 um the nets that come down from the SRAM row and those running
+east to the tiles overflowed M6 beneath u_sram2 to u_sram4. Wake and vector pins
 leave on the notch's inner edge, at the L's inside corner. Pixel, AHB, clock,
 reset and test pins enter on the bottom edge near x = 190. Channels between
 tiles are 12 um.
@@ -537,4 +539,13 @@ Clocking
 The core clock enters at the bottom centre and runs up a trunk into the band.
 Each tile's clock pin is a sink whose insertion delay comes from the tile's
 timing view, and the hub's registers are balanced to it, because every
-crossing has one cycle. SRAM clock pins hang on the register tree.
+crossing has one cycle. The tree builder would put the SRAMs on the same
+macro tree as the tiles, balanced to the tiles' insertion delay and so about
+250 ps ahead of the hub's registers at SS. Their clock pins are therefore
+taken off before the tree is built. Each SRAM then gets a buffer of its own
+beside its clock pin, fed from the branch of the register tree, behind no
+clock gate, that brings it about 30 ps ahead of the registers' mean
+arrival. Being early helps the read paths, whose clock-to-output is the
+SRAM's, and costs hold on its inputs, which the hold repair pays. A tile
+clock pin that the macro tree reaches with an edge slower than 60 ps also
+gets a buffer of its own beside the pin.

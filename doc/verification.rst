@@ -233,6 +233,52 @@ The runs take about 11 s together with Verilator 5.046 on one thread at the
 RTL's NUM_DX of 20. ``wake`` and ``handshake_resets`` take between 2 and 3 s
 each, and every other run about 1 s or less.
 
+Hub latency
+===========
+
+The latency check is the only run that looks inside the design. ``make
+latency`` builds the bench with ``tb/ofw_latency_monitor.sv``, which
+``tb/ofw_latency_bind.sv`` binds into ``ofw_top``, and runs ``workload``. For
+every block the monitor counts the cycles from the edge at which an SRAM
+samples the address of the block's last reference read to the edge at which
+``ofw_reduce`` registers the block's winning vector. It prints the worst count
+as ``FIGURE hub_latency N`` and fails when N is over 14, when no block was
+measured, or when a just-in-time read is not found at its SRAM's pins one
+cycle after the request, so that a change in the frame store cannot make it
+count from the wrong edge.
+
+A block's last reference read is its last just-in-time read for position 7,
+because its staging reads are all made during the block before. In block rows
+0 to 10 that read is made at step 6 and feeds step 7, which is the path of the
+specification's latency table. Block row 11 has no rows past 95 to read, so
+its last read comes at step 3 and the count is three cycles longer. At NUM_DX
+20 no reference read is made for columns 14 and 15, since their newest word
+lies past the frame, and the monitor lists them as not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - rows 0 to 10
+     - row 11
+     - ``hub_latency``
+   * - ``workload``, ``+seed=1``, NUM_DX 20, 1,008 blocks (six frames of 168)
+     - 11
+     - 14
+     - 14, pass
+   * - the same on the copy made by ``make latency-bad``
+     - 15
+     - 18
+     - 18, fail
+
+Row 11 is therefore at the limit, and the three spare stages that the
+specification counts hold for rows 0 to 10 only. ``make latency-bad`` applies
+``tests/cases/latency_result_delay.sed`` to a copy of the RTL, which puts four
+register stages in front of the hub's result registers. The check fails
+there while the functional checks still pass, since the ports cannot show the
+delay.
+
 Running
 =======
 
@@ -243,6 +289,45 @@ the plain-write SRAM model, a model of the kit clock gate, and then
 draws random values, and the sign-off command adds ``+period_ns=1``. The
 model's self-test builds from ``model/ofw_model_pkg.sv`` and
 ``tb/ofw_model_test.sv`` alone and ends with ``MODEL PASS``.
+
+Coverage
+========
+
+The sign-off command's coverage check builds the bench with Verilator line
+coverage and runs all twelve runs. It counts the lines and the branches (both
+arms of every ``if`` and ``?:``, every case item) of the RTL under test, with
+all instances of a module counted as one, and requires 90% of each. At the tile
+level only the tile's own modules count, tested as ``u_tile0`` to ``u_tile7``
+in the top's bench. Both levels run it in CI (``make ci-function``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - lines
+     - branches
+   * - ``ofw_tile``
+     - 81 of 81 (100%)
+     - 15 of 15 (100%)
+   * - ``ofw_top``
+     - 788 of 788 (100%)
+     - 258 of 258 (100%)
+
+These figures come from ``signoff run signoff/ofw_tile.toml --only
+design,bench,coverage`` and the same for ``ofw_top``, with signoff 1.6d and
+Verilator 5.046, on the RTL and bench of commit c8e822d. At each level the
+coverage build takes about two minutes and its runs about 10 s. With the
+design and bench checks beside it, the whole call takes about 4.5 minutes at
+three threads.
+
+Note that line and branch coverage is saturated here and says little about the
+checkers. The ``workload`` run alone reaches 784 of the top's 788 lines and
+255 of its 258 branches, and every other run alone is near 99% of the lines,
+because one frame with its reset passes through every procedure of the hub.
+The gaps listed below lie in counter values and in conditions of a single
+branch, which these figures do not count. Whether a checker sees a fault is
+measured by the mutant check.
 
 Not covered
 ===========

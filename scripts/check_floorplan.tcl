@@ -88,6 +88,13 @@ proc scan_sinks {net} {
 
 proc check {} {
   set level $::env(CHECK_LEVEL)
+  set stage placed
+  if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+  }
+  if {$stage ni {placed final}} {
+    error "CHECK_STAGE must be placed or final, not $stage"
+  }
   if {$level ni {tile top}} {
     error "CHECK_LEVEL must be tile or top, not $level"
   }
@@ -143,7 +150,9 @@ proc check {} {
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set area [expr {double([$box getDX]) * [$box getDY]}]
-    if {![[$inst getMaster] isBlock]} {
+    # fill, decap and taps follow the free area, not the logic
+    set type [[$inst getMaster] getType]
+    if {![[$inst getMaster] isBlock] && $type ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
@@ -159,7 +168,11 @@ proc check {} {
     if {[info exists ::env(CORE_UTILIZATION)] && $::env(CORE_UTILIZATION) != 52} {
       fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the tile's target is 52"
     }
-    if {abs($utilization - 52) > 5} {
+    # The clock tree and hold repair come on top of the starting 52%, so a
+    # routed tile is only reported.
+    if {$stage eq "final"} {
+      pass [format "tile utilization %.1f%% after routing" $utilization]
+    } elseif {abs($utilization - 52) > 5} {
       fail [format "tile utilization %.1f%%, target 52%% within 5 points" $utilization]
     } else {
       pass [format "tile utilization %.1f%%" $utilization]
@@ -220,7 +233,7 @@ proc check_top_floorplan {block die tiles srams} {
   set dbu [$block getDbUnitsPerMicron]
 
   # The notch is the part of the box right of its middle and above the hub
-  # band, which starts 19 um above the bottom row and is 90 um tall. The flow
+  # band, which starts 27 um above the bottom row and is 90 um tall. The flow
   # must have blocked it by a hard placement blockage and by obstructions on
   # every layer.
   if {[dict size $tiles] != 8} {
@@ -232,7 +245,7 @@ proc check_top_floorplan {block die tiles srams} {
     set row_top [expr {max($row_top, [[[dict get $tiles $name] getBBox] yMax])}]
   }
   set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-  set notch_y [expr {$row_top + 109 * $dbu}]
+  set notch_y [expr {$row_top + 117 * $dbu}]
   set found 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]

@@ -14,7 +14,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_SCRIPTS)/cts_repair.tcl
 export TILE_SDC = constraints/ofw_tile_func.sdc
 
-# Hold is repaired with a 15 ps margin. Extraction after routing takes about
-# 10 ps of it back, and a block's hold reads a few ps worse again in the
-# top's flat timing.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with a 25 ps margin. With 15, the routed tile kept only
+# 6.4 ps at FF, and a block's hold reads a few ps worse again in the top's
+# flat timing.
+export HOLD_SLACK_MARGIN = 25

@@ -9,7 +9,7 @@ export TOP_SCRIPTS = flow/ofw_top
 export NUM_CORES = 8
 
 # hardened tile and SRAM views
-TOP_TILE_VIEWS ?= build/ofw_top/tile_views
+TOP_TILE_VIEWS ?= build/ofw_tile/views
 export TILE_LEF = $(TOP_TILE_VIEWS)/ofw_tile.lef
 export TILE_SLOW_LIB = $(TOP_TILE_VIEWS)/ofw_tile_slow.lib
 export TILE_FAST_LIB = $(TOP_TILE_VIEWS)/ofw_tile_fast.lib
@@ -27,4 +27,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
 include $(TOP_SCRIPTS)/synth.mk
 include $(TOP_SCRIPTS)/floorplan.mk
 include $(TOP_SCRIPTS)/place.mk
+include $(TOP_SCRIPTS)/cts.mk
+include $(TOP_SCRIPTS)/route.mk
 

@@ -18,9 +18,8 @@ source $platform/setRC.tcl
 
 file delete -force $out/congestion.rpt
 
-# the platform's layers and track adjustment
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(TOP_SCRIPTS)/route_layers.tcl
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $out/congestion.rpt -verbose
 write_guides $out/ofw_top.guide
 write_db $out/ofw_top_grt.odb

@@ -4,16 +4,13 @@ TOP_WORK = build/ofw_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofw_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_VIEWS = $(TOP_WORK)/tile_views
+TOP_VIEWS = $(TILE_VIEWS)
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS)
+	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS) \
+	TILE_GDS=$(TILE_RESULTS)/6_final.gds
 TOP_GRT_ITERATIONS ?= 50
-TOP_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
-
-# The tile views come from the tile's placed database until it is routed.
-TOP_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
-TOP_TILE_VIEWS = $(TOP_VIEWS)/ofw_tile.lef $(TOP_VIEWS)/ofw_tile_slow.lib $(TOP_VIEWS)/ofw_tile_typical.lib \
-	$(TOP_VIEWS)/ofw_tile_fast.lib
+TOP_THREADS = 8
+TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_RTL = $(shell jq -r '.files[]' designs/ofw_top.json)
 TOP_SYNTH_INPUTS = flow/ofw_top/config.mk flow/ofw_top/synth.mk designs/ofw_top.json \
@@ -22,15 +19,23 @@ TOP_FLOORPLAN_INPUTS = flow/ofw_top/floorplan.mk flow/ofw_top/plan.tcl flow/ofw_
 	flow/ofw_top/macros.tcl flow/ofw_top/pdn.tcl flow/ofw_top/pins.tcl flow/ofw_top/free_test_inputs.tcl \
 	flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/scan_stitch.tcl flow/ofw_top/post_place.tcl
+TOP_CTS_INPUTS = flow/ofw_top/cts.mk flow/ofw_top/cts_setup.tcl flow/ofw_top/cts_repair.tcl \
+	flow/ofw_top/free_test_inputs.tcl flow/ofw_top/stage_report.tcl constraints/ofw_top_func.sdc
+TOP_ROUTE_INPUTS = flow/ofw_top/route.mk flow/ofw_top/route_layers.tcl flow/ofw_top/global_route_report.tcl \
+	flow/ofw_top/stage_report.tcl
+TOP_FINAL_INPUTS = flow/ofw_top/route.mk flow/ofw_top/final_layers.tcl flow/ofw_top/final_report.tcl \
+	flow/ofw_top/stage_report.tcl $(TILE_RESULTS)/6_final.gds
 
-.PHONY: top-views top-synth top-floorplan top-place top-grt top-early top-cells \
-	top-check-floorplan top-check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-early top-cells \
+	top-check-floorplan top-check-floorplan-bad top-check-final
 
-top-views: $(TOP_TILE_VIEWS)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-grt: $(TOP_WORK)/grt/ofw_top_grt.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/synth: FORCE
 	@$(call update_stamp,$(TOP_SYNTH_INPUTS))
@@ -41,28 +46,26 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE
 	@$(call update_stamp,$(TOP_PLACE_INPUTS))
 
-# The tile's database is followed by its digest, so that building the top
-# never starts the tile's own flow.
-$(TOP_STAMPS)/tile: FORCE
-	@test -f $(TOP_TILE_ODB) || { echo "no tile database $(TOP_TILE_ODB): run the tile flow first"; exit 1; }
-	@$(call update_stamp,$(TOP_TILE_ODB))
+$(TOP_STAMPS)/cts: FORCE
+	@$(call update_stamp,$(TOP_CTS_INPUTS))
 
-# tile abstract and timing views, one corner per session
-$(TOP_TILE_VIEWS) &: $(TOP_STAMPS)/tile flow/ofw_top/tile_views.tcl constraints/ofw_tile_func.sdc
-	mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_ODB) \
-		TILE_SDC=constraints/ofw_tile_func.sdc \
-		$(TOP_OPENROAD) flow/ofw_top/tile_views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || \
-		{ tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
-	done
+$(TOP_STAMPS)/route: FORCE
+	@$(call update_stamp,$(TOP_ROUTE_INPUTS))
 
-$(TOP_WORK)/outline.mk: $(TOP_VIEWS)/ofw_tile.lef flow/ofw_top/outline.tcl flow/ofw_top/plan.tcl
-	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef TILE_LEF=$< \
+$(TOP_STAMPS)/final: FORCE
+	@$(call update_stamp,$(TOP_FINAL_INPUTS))
+
+# The top follows the digest of the routed tile's views, so that a tile run
+# that leaves them as they were starts nothing here.
+$(TOP_STAMPS)/tile: $(TILE_VIEW_FILES) FORCE
+	@$(call update_stamp,$(TILE_VIEW_FILES))
+
+$(TOP_WORK)/outline.mk: $(TOP_STAMPS)/tile flow/ofw_top/outline.tcl flow/ofw_top/plan.tcl
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef TILE_LEF=$(TOP_VIEWS)/ofw_tile.lef \
 	SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef OUTLINE_FILE=$@ \
 	$(TOP_OPENROAD) flow/ofw_top/outline.tcl
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_TILE_VIEWS) $(TOP_WORK)/outline.mk
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_STAMPS)/tile $(TOP_WORK)/outline.mk
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_WORK)/outline.mk
@@ -70,6 +73,15 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
+	$(TOP_ORFS) do-finish do-gds
 
 # cells by module, from synthesis with the hierarchy kept
 top-cells: $(TOP_RESULTS)/1_synth.odb
@@ -80,7 +92,7 @@ $(TOP_WORK)/grt/ofw_top_grt.odb: $(TOP_RESULTS)/3_place.odb flow/ofw_top/global_
 	mkdir -p $(TOP_WORK)/grt
 	PLACED_ODB=$< PLACED_SDC=constraints/ofw_top_func.sdc GRT_DIR=$(TOP_WORK)/grt TOP_SCRIPTS=flow/ofw_top \
 	TILE_SLOW_LIB=$(TOP_VIEWS)/ofw_tile_slow.lib GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads 8 -gui flow/ofw_top/global_route.tcl < /dev/null \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -gui flow/ofw_top/global_route.tcl < /dev/null \
 		> $(TOP_WORK)/grt/global_route.log 2>&1 || { tail -20 $(TOP_WORK)/grt/global_route.log; exit 1; }
 	test -f $@
 
@@ -111,3 +123,9 @@ top-check-floorplan-bad: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/settings.tcl
 			{ echo "$$name: the check stopped without a verdict"; tail -5 $(TOP_WORK)/cases/$$name.log; exit 1; }; \
 		echo "$$name: failed as expected"; grep "^check_floorplan: FAIL" $(TOP_WORK)/cases/$$name.log; \
 	done
+
+# the same checks on the final layout
+top-check-final: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/settings.tcl
+	CHECK_LEVEL=top CHECK_STAGE=final CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
+	$(TOP_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) scripts/check_placed.tcl

@@ -20,7 +20,7 @@ namespace eval ::plan {
   set grid_x 0.432
   set grid_y 0.27
   set channel 12.0
-  set lower_channel 19.0
+  set lower_channel 27.0
   set band_height 90.0
   set tile_pitch [expr {floor(($tile_width + $channel) / $grid_x) * $grid_x}]
   set row_pitch [expr {floor(($tile_height + $channel) / $grid_y) * $grid_y}]

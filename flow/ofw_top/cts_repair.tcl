@@ -1,0 +1,127 @@
+# SRAM clocks, then timing repair against the built tree
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC only measures once ::clock_tree_built is set. Reading the SDC again
+# also brings back the test inputs' case analysis, so they are freed again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] free_test_inputs.tcl]
+estimate_parasitics -placement
+
+# Each SRAM gets a clock buffer of its own beside its clock pin. It is fed
+# from the net of the register tree, behind no clock gate, whose arrival plus
+# the buffer and its wire comes nearest to the hub registers' mean arrival.
+# The leaf nearest to an SRAM often lies 80 um away and already carries its
+# registers.
+proc clock_branches {net} {
+  set branches [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]] && [$master isCore]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend branches {*}[clock_branches [$output getNet]]
+      }
+    }
+  }
+  return $branches
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sum 0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+set target [expr {$sum / $count}]
+
+# Each SRAM clock aims 30 ps ahead of the registers, which favours its read
+# paths over its input hold. The buffer's delay with its input wire, and the
+# wire delay per um, are slow-corner figures fitted to the first trees.
+set aim [expr {$target - 30.0}]
+set buffer_delay 70.0
+set wire_delay 0.25
+foreach {name net_name} $::sram_clock_nets {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set parent NULL
+  set best 0
+  foreach candidate [clock_branches [$block findNet $net_name]] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [expr {[get_property $driver_pin arrival_max_rise] + $buffer_delay + $wire_delay * $distance}]
+    set error [expr {abs($arrival - $aim)}]
+    if {$parent eq "NULL" || $error < $best} {
+      set parent $candidate
+      set master [[$driver getInst] getMaster]
+      set best $error
+      set estimate $arrival
+    }
+  }
+  if {$parent eq "NULL"} {
+    utl::error FLW 962 "no register branch of $net_name for $name"
+  }
+  regexp {u_sram(\d+)} $name -> index
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 [format "%s clk from %s, about %.0f ps against the registers' %.0f ps" $name [$parent getName] $estimate $target]
+}
+
+# The macro tree reaches some tiles over a long wire, with a slow edge at
+# the tile's clock pin. Such a pin gets a buffer of its own beside it.
+estimate_parasitics -placement
+set tile_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+foreach cell [get_cells -hierarchical -filter "ref_name == ofw_tile"] {
+  set name [get_full_name $cell]
+  set pin [get_pins $name/core_clk]
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(TOP_CLOCK_SLEW)} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm core_clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set feed [$iterm getNet]
+  set buffer [odb::dbInst_create $block $tile_buffer clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 964 [format "%s/core_clk slew %.1f ps, buffered" $name $slew]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing_helper -setup -hold
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] stage_report.tcl]
+top_stage_report cts
