@@ -104,13 +104,17 @@ module ofw_intake (
   end
 
   // beat register
+  // The gate follows ready, a register, and not the accepted beat: pix_valid
+  // comes late in the cycle and the gate's clock early on the tree. The
+  // register then also loads beats that are not taken, but its only users,
+  // the word halves, read it in the cycle right after an accepted beat.
   logic        beat_clk;
   logic [63:0] beat_data;
   logic        beat_low;
 
   ofw_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (ready),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (beat_clk)

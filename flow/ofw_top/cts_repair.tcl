@@ -51,12 +51,18 @@ set target [expr {$sum / $count}]
 set aim [expr {$target - 30.0}]
 set buffer_delay 70.0
 set wire_delay 0.25
+set branches [dict create]
+foreach {name net_name} $::sram_clock_nets {
+  if {![dict exists $branches $net_name]} {
+    dict set branches $net_name [clock_branches [$block findNet $net_name]]
+  }
+}
 foreach {name net_name} $::sram_clock_nets {
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set parent NULL
   set best 0
-  foreach candidate [clock_branches [$block findNet $net_name]] {
+  foreach candidate [dict get $branches $net_name] {
     set driver [$candidate getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
@@ -117,7 +123,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper -setup -hold
+# Hold repair at the top needs more buffers than the default share of the
+# instances: every scan input between registers on different leaves needs
+# one, as do the SRAM inputs.
+repair_timing_helper -setup -hold -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
