@@ -156,12 +156,16 @@ Runs
        frames, motion of 10 and 9 pixels past a line, and -x and -y objects
        that end at the last column or row before a line (``L-1``) or start at
        the first one beyond it (``L``), twice, with the rules of each
-       direction in RULE0 and RULE1 and then in RULE2 and RULE3
+       direction in RULE0 and RULE1 and then in RULE2 and RULE3, and a
+       background panning down 2 pixels a frame under +y rules with MIN_COUNT
+       1, 16 and 17
      - the model's records are held to counts worked out by hand, for
        example 3 for ``L = 8`` in the example and 6 with the second column
        at NUM_DX 20; in the edge case the objects in ``L-1`` count 4 for
        their -x and -y rules and those in ``L`` count nothing, so a rule
-       that reads the edge one block off moves a record to the other rule
+       that reads the edge one block off moves a record to the other rule;
+       the panning background gives 16, a whole block row, which fires at
+       MIN_COUNT 16 and not at 17
      - R3, R9, S1
    * - ``wake``
      - a clear with the stream stopped, then 22 clears swept from about 30 ns
@@ -207,7 +211,7 @@ Runs
        low at the end
      - resets in each cycle of a crossing
    * - ``errors``
-     - every address from 0x000 to 0x03F at every size, read and write,
+     - every address from 0x000 to 0x03F at all eight sizes, read and write,
        except word reads of LOG_DATA and LOG_STATUS, addresses up to 0xFFF,
        second-slave and IDLE traffic, with four records in the log
      - no error changes a register or removes a record, and the next frames
@@ -223,10 +227,11 @@ Runs
      - 300 beats before the first pix_sof, pix_sof after 700 beats, after
        1,535 beats and twice in a row, 40 beats past 1,536, then 35% gaps and
        full rate, then a flat black area followed by the same area white,
-       with three white pixels in the black one
+       with three white pixels in the black one, at a SAD_THRESHOLD of 16,321
      - three dropped frames in the model, frames after a drop not searched,
        at least 12 vectors with a SAD of 8,192 or more; the white frame
-       alone gives 42, from 9,164 to 16,320, won at every dy from -4 to 3
+       alone gives 42, from 9,164 to 16,320, won at every dy from -4 to 3,
+       and at least one of them must be moving
      - R2 (short frame), S5, back-pressure
 
 The runs take about 11 s together with Verilator 5.046 on one thread at the
@@ -316,18 +321,126 @@ in the top's bench. Both levels run it in CI (``make ci-function``).
 
 These figures come from ``signoff run signoff/ofw_tile.toml --only
 design,bench,coverage`` and the same for ``ofw_top``, with signoff 1.6d and
-Verilator 5.046, on the RTL and bench of commit c8e822d. At each level the
-coverage build takes about two minutes and its runs about 10 s. With the
-design and bench checks beside it, the whole call takes about 4.5 minutes at
-three threads.
+Verilator 5.046, on the RTL of commit 77c5cc6 and the runs described above. At
+each level the coverage build takes about two minutes and its runs about 10 s.
+With the design and bench checks beside it, the whole call takes 4.5 to 5.5
+minutes at three threads.
 
 Note that line and branch coverage is saturated here and says little about the
 checkers. The ``workload`` run alone reaches 784 of the top's 788 lines and
-255 of its 258 branches, and every other run alone is near 99% of the lines,
-because one frame with its reset passes through every procedure of the hub.
-The gaps listed below lie in counter values and in conditions of a single
-branch, which these figures do not count. Whether a checker sees a fault is
-measured by the mutant check.
+255 of its 258 branches, and every other run alone is near 99% of the lines.
+What it cannot show is a value that a register never takes. A toggle count of
+the RTL over all twelve runs (Verilator ``--coverage-toggle``, outside the
+sign-off command) found that no rule count reached 16, no frame was voted with
+a SAD_THRESHOLD of 8,192 or more, and ``ahb_hsize`` never went above 3. A
+four-bit rule counter, a threshold compare on 13 bits or a size check on
+``ahb_hsize[1:0]`` alone would have passed every run. The ``rules``, ``edges``
+and ``errors`` runs now reach those values, and each of the three faults, put
+into a copy of the RTL, fails its run.
+
+The toggle count still shows frame numbers below 64 and DROPPED below 8 in
+every run, besides the gaps listed below. Bits that are constant by design
+never toggle either, for example ``row_dy_ok`` of tile 4 (dy = 0), bit 10 of
+``cur_dx_ok`` (dx = 0) and the unused bit 3 of the rule registers. Whether a
+checker sees a fault is measured by the mutant check.
+
+Scan shift
+==========
+
+``make scan-shift`` shifts every scan chain of the final gate netlists, the
+tile's one chain and the top's nine. At the top, each tile macro is replaced
+by the tile's netlist and each SRAM by ``model/fakeram_256x128.v``. The run
+uses Icarus because the kit's flop and clock gate models are built from UDP
+tables, which Verilator does not read. These models are written for the R
+flavour only, so the make file repeats them under the L and SL names. It also
+gives every flop output a delay of 10 ps, so that a flop late on the
+zero-delay clock tree cannot sample its SI after the flop ahead of it has
+switched, whatever the simulator's event order.
+
+The expected chains come from the stitched database, not from the netlist
+under test. ``scripts/scan_chains.tcl`` walks each chain from ``scan_in`` to
+``scan_out`` through buffers and inverters, counts the scan flops on it, and
+adds a tile macro's chain from the tile's own table. Every SDFH stage
+inverts, so a chain's inversion is the parity of its flops and inverters. The
+script stops with an error if a chain splits, breaks or mixes clocks, or if a
+scan flop is on no chain.
+
+The bench, ``tb/ofw_scan_shift_tb.sv``, holds ``test_mode`` and ``scan_en``
+high, both resets asserted and every functional input low. It shifts one
+clock at a time at 10 ns with the other clock stopped, so a flop on the wrong
+clock would cut its chain. Each chain gets its own xorshift stream, 256 bits
+longer than the chain, and its output is sampled before each rising edge. The
+bench then searches for the smallest delay and polarity at which every later
+sample equals the stream, over at least 64 samples. A chain passes when that
+delay equals its flop count and the polarity its inversion. For example, chain
+0 of the top holds 977 hub flops and the tile's 2,201, so its first bit must
+come out after exactly 3,178 shifts and not inverted. The flops start unknown,
+so nothing matches before the whole chain has been flushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 30 12 16
+
+   * - level
+     - chain
+     - clock
+     - length (flops)
+     - inversion
+     - result
+   * - ``ofw_tile``
+     - 0
+     - core_clk
+     - 2,201
+     - 1
+     - pass
+   * - ``ofw_top``
+     - 0
+     - core_clk
+     - 3,178 (977 hub, 2,201 tile)
+     - 0
+     - pass
+   * - ``ofw_top``
+     - 1 to 7
+     - core_clk
+     - 3,179 each (978 hub, 2,201 tile)
+     - 1
+     - pass
+   * - ``ofw_top``
+     - 8
+     - fab_clk
+     - 431
+     - 1
+     - pass
+   * - ``ofw_tile``, bad copy
+     - 0
+     - core_clk
+     - 2,200, expected 2,201
+     - 0, expected 1
+     - fail
+
+The tile row comes from ``make scan-shift-tile`` on the routed tile
+(``6_final.v`` and ``6_final.odb`` at NUM_DX 20). The top rows come from the
+top's placed trial, before its clock tree, with that tile inside:
+
+.. code-block:: sh
+
+   make scan-shift-top \
+     SCAN_TOP_ODB=build/ofw_top_trial/results/asap7/ofw_top/base/3_place.odb \
+     SCAN_TOP_NETLIST=build/scan_shift/netlists/ofw_top_place.v
+
+A netlist named under ``build/scan_shift/netlists/`` is written from
+``SCAN_TOP_ODB`` with ``write_verilog``, without taps and fillers. By default
+the targets read ``6_final.v`` and ``6_final.odb`` of both levels, and the
+routed top has not been run yet. With Icarus 13.0 on one thread, the tile
+takes about 2 minutes and the top about 34, nearly all of it in the 3,435
+core_clk shifts. The unchanged kit models, without the 10 ps, gave the same
+result on an earlier routing of the tile and on the placed top.
+
+``make scan-shift-bad`` runs the tile on a copy of its netlist made by
+``tests/cases/scan_shift_skip_flop.py``, against the table of the intact
+database. The script finds three flops linked directly on the chain and swaps
+the SI nets of the second and the third, so the first feeds the third and the
+second feeds itself. The run fails, as the last table row shows.
 
 Not covered
 ===========
@@ -341,7 +454,8 @@ whole top from unknown state, sends three frames, resets both domains for
 20 ns in mid-frame and sends three more. It fails if any control output, AHB
 response or hub control signal is unknown after a reset has acted, or if not
 exactly 768 vectors come out. ``make four-state-bad`` runs it on a copy whose
-clock gates stay closed in reset, which must fail, and does. Both are in CI. Scan is not driven. The bench
+clock gates stay closed in reset, which must fail, and does. Both are in CI. The bench does not drive scan,
+which the scan shift run covers on the gate netlists. The bench
 follows the RTL's single value of NUM_DX. ``make bench-dx BENCH_DX=12``
 builds it on a copy of the RTL with NUM_DX = 12 and runs workload, random and
 edges, which all passed (frame_cycles 1,548). The other runs carry cases

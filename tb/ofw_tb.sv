@@ -191,6 +191,7 @@ module ofw_tb;
   int searched_frames = 0;
   int vectors_seen = 0;
   int high_sad_vectors = 0;
+  int high_sad_moving = 0;
   realtime last_vector_time = 0;
   int last_vector_number = -1;
   realtime longest_interval = 0;
@@ -407,6 +408,7 @@ module ofw_tb;
     end
 
     if (expected.sad >= 8192) high_sad_vectors++;
+    if (expected.sad >= 8192 && got.moving) high_sad_moving++;
     last_vector = got;
     last_vector_frame = f.number;
     vectors_seen++;
@@ -1411,6 +1413,18 @@ module ofw_tb;
     frame += 2;
     settle();
 
+    // A background panning down by 2 pixels gives dy = -2 in every block
+    // below row 0, so all 16 blocks of a row count for a +y line. A count of
+    // 16 needs five bits, and it fires at MIN_COUNT 16 but not at 17.
+    scene = pan_scene(0, 75);
+    scene.pan_y = 2;
+    write_rules(make_rule(DIR_POS_Y, 3, 0, 15, 1), make_rule(DIR_POS_Y, 9, 0, 15, 16),
+                make_rule(DIR_POS_Y, 5, 0, 15, 17), make_rule(DIR_NEG_Y, 6, 0, 15, 1));
+    directed[frame + 1] = {record_of(frame + 1, 0, 16), record_of(frame + 1, 1, 16)};
+    queue_scene(scene, 0, 2);
+    frame += 2;
+    settle();
+
     // disabled rules, and still frames where every block has the zero vector
     write_rules(make_rule(DIR_POS_X, 4, 0, 11, 1, 0), make_rule(DIR_POS_X, 0, 0, 11, 1),
                 make_rule(DIR_POS_Y, 0, 0, 15, 1), make_rule(DIR_NEG_X, 0, 0, 11, 1));
@@ -1875,7 +1889,7 @@ module ofw_tb;
     other_percent = 15;
     idle_select_percent = 40;
     for (int addr = 0; addr < 64; addr++) begin
-      for (int size = 0; size < 4; size++) begin
+      for (int size = 0; size < 8; size++) begin
         bit [11:0] a = 12'(addr);
         if (ofw_register_model::access_error(a, 3'(size), 0) || (a != ADDR_LOG_DATA && a != ADDR_LOG_STATUS))
           ids.push_back(ahb_push(a, 0, 0, 3'(size)));
@@ -2033,10 +2047,13 @@ module ofw_tb;
     // find SAD 16,320 at every offset, and those on its rim fall in between.
     // Three white pixels in the black area each leave one best candidate of
     // SAD 16,065, at dy -4 for block (6,5), dy -2 for (7,7) and dy 3 for
-    // (8,5), so high SADs also come through tiles other than dy 0.
+    // (8,5), so high SADs also come through tiles other than dy 0. The
+    // threshold sits just above 16,320, so those blocks move only if its top
+    // bit reaches the vote.
     begin
       ofw_scene dark = still_scene(73);
       ofw_scene bright = still_scene(73);
+      reg_write(ADDR_SAD_THRESHOLD, 16321);
       sprite = new(32, 24, 56, 48, 0, 0, FLAT, 74, 0);
       dark.add(sprite);
       sprite = new(32, 24, 56, 48, 0, 0, FLAT, 74, 255);
@@ -2049,6 +2066,7 @@ module ofw_tb;
       queue_scene(bright, 0, 1);
       settle();
       if (high_sad_vectors < 12) fail($sformatf("only %0d vectors with a SAD of 8,192 or more", high_sad_vectors));
+      if (high_sad_moving == 0) fail("no moving block with a SAD of 8,192 or more");
     end
   endtask
 

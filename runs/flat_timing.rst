@@ -1,0 +1,146 @@
+===========================================
+Flat timing of the top with its eight tiles
+===========================================
+
+``make flat-timing`` times the hub and all eight tiles as one design in
+OpenSTA. Each session reads the top's final netlist and the tile's, links
+``ofw_top`` flat, reads the top's SPEF and then the tile's SPEF once for each
+instance (``read_spef -path u_tileN``), and reads the top's SDC of its mode
+with ``::clock_tree_built`` set, so that the clocks are propagated and the
+port budgets count from the mean clock arrival. A session holds one mode and
+one corner: SS Liberty for setup, FF for hold, with both checks reported at
+both corners. Two corners in one session would need every SPEF read once for
+each corner to time the fast corner right, so they would save only the
+netlist read, and one corner a session is also how sign-off times. The four
+sessions (func and shift at SS and FF) run two at a time on one thread each,
+since reading the eight tile SPEFs takes half of a session on a single
+thread. The inputs are the make variables ``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and ``FLAT_TILE_SPEF``, which default
+to the final results of both flows.
+
+``scripts/flat_timing_check.py`` then reads each session's summary and
+reports and fails on any of these:
+
+* a missing input, a session that stopped, or a line or report it can't read,
+* a loaded net without parasitics, or one that is only partly annotated,
+* negative setup or hold slack anywhere in the design,
+* a path between a hub register and a tile register, in either direction,
+  with negative slack or not timed as a register check of exactly one cycle
+  (capture edge within a quarter period of one period for setup, of zero for
+  hold), as the specification's latency table allows one cycle for each
+  crossing (*Nowcast-OFW specification*, section Latency),
+* a tile without paths in both directions in func, or without the chain into
+  it in shift,
+* a path between ``core_clk`` and ``fab_clk`` that fits no row of the
+  specification's crossing table (same document, section Crossings), is not
+  bounded by ``set_max_delay`` of 1,000 ps, or misses it, and a row without
+  any path in func,
+* anything from ``check_setup`` beyond the two reset inputs, which the SDC
+  bounds by ``set_max_delay`` instead of an input delay.
+
+Each crossing row is matched by its launch and capture registers. For
+example, the configuration row in the fabric-to-core direction takes paths
+from ``u_regfile/cfg_data`` or the request of ``u_cfg_tx`` into
+``u_core_cross/cfg_held`` or the first stage of ``u_cfg_rx/u_req_sync``.
+
+In shift the session takes the case analysis off ``test_mode`` again after the
+SDC. OpenSTA passes no rising edge through an ICG whose test enable is held at
+1, and 3,797 endpoints of the tile alone were untimed in shift with the case
+in place. The session first confirms that ``test_mode`` reaches nothing but
+the 171 ICG test enables. Those pins are then reported as unconstrained, and
+the check allows exactly that in shift.
+
+Development run
+===============
+
+The routed top does not exist yet, so the run below is ``make
+flat-timing-dev`` on the trial placement of the top with the routed tile of
+the tile's own flow (25 ps hold margin). The top was placed against the
+tile's earlier views, whose pins are the same. That mode writes the netlist
+and placement-estimated parasitics from the placed database, leaves the clocks
+ideal because the top has no tree, and always fails. The real target needs
+the top's SPEF and propagated clocks and has no such mode.
+
+=====  ======  ======  =====  ==============  =============  ==============  =============  ===============
+mode   corner  setup   hold   hub-tile setup  hub-tile hold  tile-hub setup  tile-hub hold  clock crossings
+=====  ======  ======  =====  ==============  =============  ==============  =============  ===============
+func   SS      +47.1   +50.3  +229.4          +225.5         +546.3          +134.3         276, +746.9
+func   FF      +225.3  -6.0   +447.5          +101.1         +737.9          +65.3          276, +879.2
+shift  SS      +749.7  +50.3  +9,229.4        +225.5         +9,546.8        +135.4         276, +749.7
+shift  FF      +879.2  -6.0   +9,447.5        +101.1         +9,738.0        +65.3          276, +879.2
+=====  ======  ======  =====  ==============  =============  ==============  =============  ===============
+
+Slack is in ps, and the last column gives the number of paths between the two
+clocks and their worst slack. Every tile has 338 hub-to-tile endpoints (the
+304 input registers at its edge, the first register of its scan chain, and 33
+registers and clock gate enables that its reset input reaches) and 20
+tile-to-hub endpoints, all timed as one cycle. Of the 13,241 drivers without
+parasitics none has a load: they are unused adder outputs and the clock tree's
+dummy loads inside the tiles, and unused input bits and their buffers at the
+top. Each row of the crossing table had its paths and met its bound:
+
+=============  ============  =====  ======  ======
+crossing       direction     paths  SS      FF
+=============  ============  =====  ======  ======
+configuration  fab to core   112    +819.2  +912.7
+configuration  core to fab   1      +824.4  +914.1
+wake clear     fab to core   9      +802.6  +908.1
+wake clear     core to fab   1      +831.1  +917.2
+event records  core to fab   145    +746.9  +881.1
+event records  fab to core   1      +827.8  +915.6
+wake status    core to fab   5      +787.6  +898.8
+core reset     core to fab   1      +762.5  +879.2
+fabric reset   fab to core   1      +809.3  +907.7
+=============  ============  =====  ======  ======
+
+The only failure apart from the mode itself is hold at FF into the SRAM
+address pins (``u_frame_store/sram_address[67]`` to ``u_sram8`` pin
+``addr_in[3]``, -6.0 ps). The placed trial has had no hold repair yet. The
+whole run took 3 min 35 s, each session about 95 s with ideal clocks. With the
+clocks propagated through the placed top's unbuffered clock net, one func
+session at SS took 175 s, 68 s of it in the SDC, whose mean-arrival helper
+walks the clock pins of all 25,900 registers.
+
+The worst hub-to-tile path is the tile reset, not a row bus:
+
+.. code-block:: text
+
+   Startpoint: tile_rst_n[0]$_DFF_P_
+   Endpoint: u_tile3/u_best/best_dx[2]$_SDFF_PP0_
+        4   91.9   97.1   47.6  173.0 v place10608/Y (BUFx6f_ASAP7_75t_L)
+        6    7.7   65.7  374.1  547.2 v u_tile3/input2/Y (BUFx2_ASAP7_75t_SL)
+                             229.4   slack (MET)
+
+Synthesis merged the eight reset copies of ``ofw_top`` into one register,
+``tile_rst_n[0]``, which now drives the reset input of every tile over the
+whole floorplan. The RTL places one copy per tile by its pins. Keeping them
+apart needs the copies held through synthesis.
+
+Bad input
+=========
+
+``make flat-timing-bad`` runs the func session at SS on a copy of the tile
+SPEF in which every capacitance of the net at the tile's ``cur_last`` input
+is multiplied by 400 (0.18 fF to 74 fF), made by
+``tests/cases/flat_timing_heavy_crossing_net.awk``. The check must then fail
+on a hub-to-tile setup path. On the inputs above it failed at all eight
+tiles, for example:
+
+.. code-block:: text
+
+   flat_timing: FAIL func slow: hub_to_tile max slack -2547.9 ps from u_cur_row/cur_last[0]$_SDFF_PN0_/QN
+      to u_tile3/u_align/step_last$_SDFF_PP0_/D, 2 endpoints of u_tile3 below zero
+
+Without the top's files both targets fail at once on the missing input.
+
+Not checked
+===========
+
+The official run waits for the routed top. Until then nothing here covers the
+top's clock tree, its routed parasitics, or the skew between the hub's
+registers and the tiles' clock pins, which is what decides the crossings'
+hold. In the flat session the SDC's mean clock arrival also counts the tiles'
+registers, which sign-off, reading the tiles as macros, leaves out, so the
+top's port paths are measured against a different reference register here.
+The scan shift paths (SI) are timed in func as well, because the ASAP7 scan
+flop's checks carry no condition on SE.
