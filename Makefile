@@ -16,7 +16,9 @@ TILE_VARIANT = dx$(TILE_NUM_DX)
 TILE_WORK = build/ofw_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/ofw_tile/$(TILE_VARIANT)
 TILE_STAMPS = $(TILE_WORK)/stamps/$(TILE_VARIANT)
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's targets run one at a time even under make -j: do-gds would
+# otherwise start before do-finish has written the DEF it streams.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ofw_tile/config.mk WORK_HOME=$(TILE_WORK) \
 	FLOW_VARIANT=$(TILE_VARIANT) TILE_NUM_DX=$(TILE_NUM_DX)
 
@@ -175,7 +177,7 @@ tile-check-floorplan-bad: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings.tcl
 
 # the same checks on the final tile layout, with its utilization
 tile-check-final: $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/settings.tcl
-	CHECK_LEVEL=tile CHECK_STAGE=final CHECK_ODB=$(TILE_RESULTS)/6_final.odb CHECK_SETTINGS=$(TILE_WORK)/settings.tcl \
+	CHECK_LEVEL=tile CHECK_STAGE=final CHECK_ODB=$(TILE_RESULTS)/6_final.odb CHECK_DEF=$(TILE_RESULTS)/6_final.def CHECK_SETTINGS=$(TILE_WORK)/settings.tcl \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(TILE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/check_placed.tcl
 

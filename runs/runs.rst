@@ -18,4 +18,9 @@ top dx20, first              ofw_top    global rte   n/a     n/a       not run  
 top dx20, views corrected    ofw_top    global rte   -42     -42       not run    362       n/a    64,314   top_placement_dx20.rst
 tile dx20                    ofw_tile   final        +30.1   0         +6.4       0         0      3,204    tile_route_dx20.rst
 mutants                      ofw_top    RTL          n/a     n/a       n/a        n/a       n/a    n/a      mutants_first.rst
+tile dx20, hold 25           ofw_tile   final        +6.7    0         +18.6      0         0      3,349    tile_route_dx20.rst
+tile dx20, hold 25           ofw_tile   sign-off     +34.6   0         +19.2      0         0      3,349    tile_route_dx20.rst
+top trial, channel 27 um     ofw_top    global rte   +51.9   0         not run    0         n/a    64,330   top_trial_channel_and_tree.rst
+top trial, own SRAM buffers  ofw_top    tree         -95.8   -95.8     -73.9      n/a       n/a    n/a      top_trial_channel_and_tree.rst
+flat timing, development     both       placed       +47.1   0         -6.0       n/a       n/a    n/a      flat_timing.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

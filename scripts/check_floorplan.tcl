@@ -20,6 +20,52 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
 }
 
+# Route points of the DEF's NETS section that lie inside a box, in dbu
+proc def_points_inside {def box dbu} {
+  lassign $box x1 y1 x2 y2
+  set file [open $def]
+  set scale 1.0
+  set section ""
+  set found 0
+  set points 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double($dbu) / $units}]
+    } elseif {[regexp {^(NETS|SPECIALNETS) } $line -> section]} {
+      continue
+    } elseif {[regexp {^END (NETS|SPECIALNETS)} $line]} {
+      set section ""
+    }
+    if {$section ne "NETS" || ![regexp {^\s*(\+ ROUTED|NEW) } $line]} {
+      continue
+    }
+    # patches are given relative to the point before them
+    regsub -all {RECT \([^)]*\)} $line "" line
+    set x ""
+    set y ""
+    foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $line] {
+      if {$px ne "*"} {
+        set x [expr {$px * $scale}]
+      }
+      if {$py ne "*"} {
+        set y [expr {$py * $scale}]
+      }
+      if {$x eq "" || $y eq ""} {
+        continue
+      }
+      incr points
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        incr found
+      }
+    }
+  }
+  close $file
+  if {$points == 0} {
+    error "no route points in the NETS section of $def"
+  }
+  return $found
+}
+
 proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
@@ -283,6 +329,7 @@ proc check_top_floorplan {block die tiles srams} {
   set pins {}
   set signal 0
   set power 0
+  set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       foreach swire [$net getSWires] {
@@ -303,13 +350,18 @@ proc check_top_floorplan {block die tiles srams} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      if {$box ne "NULL" && [overlaps $box {*}$inside]} {
-        incr signal
-      }
+    if {[$net getWire] ne "NULL"} {
+      incr routed
     }
+  }
+
+  # Signal wires, from the layout's DEF: OpenROAD's Tcl cannot read a wire's
+  # bounding box. The notch runs to the die's edges, so a segment that
+  # enters it ends inside it.
+  if {[info exists ::env(CHECK_DEF)]} {
+    set signal [def_points_inside $::env(CHECK_DEF) $inside $dbu]
+  } elseif {$routed > 0} {
+    fail "$routed nets are routed and no CHECK_DEF is given to check their wires"
   }
   if {[llength $cells] || [llength $pins] || $power || $signal} {
     fail "notch holds [llength $cells] cells [lrange $cells 0 4], [llength $pins] pins, $power supply shapes, $signal signal wires"

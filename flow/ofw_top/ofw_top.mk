@@ -5,7 +5,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofw_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VIEWS = $(TILE_VIEWS)
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS) \
 	TILE_GDS=$(TILE_RESULTS)/6_final.gds
 TOP_GRT_ITERATIONS ?= 50
@@ -126,6 +126,27 @@ top-check-floorplan-bad: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/settings.tcl
 
 # the same checks on the final layout
 top-check-final: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/settings.tcl
-	CHECK_LEVEL=top CHECK_STAGE=final CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
+	CHECK_LEVEL=top CHECK_STAGE=final CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_DEF=$(TOP_RESULTS)/6_final.def CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
 	$(TOP_OPENROAD) scripts/check_floorplan.tcl
 	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) scripts/check_placed.tcl
+
+# ECO on the routed top, in a variant of its own that starts from the final
+# database, its SDC and SPEF, and ends with the flow's report and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/eco
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds flow/ofw_top/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/ofw_top/eco
+	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
+		cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$(echo $$file | sed 's/6_final/6_eco_start/'); \
+	done
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
