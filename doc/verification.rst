@@ -419,14 +419,11 @@ so nothing matches before the whole chain has been flushed.
      - fail
 
 The tile row comes from ``make scan-shift-tile`` on the routed tile
-(``6_final.v`` and ``6_final.odb`` at NUM_DX 20). The top rows come from the
-top's placed trial, before its clock tree, with that tile inside:
-
-.. code-block:: sh
-
-   make scan-shift-top \
-     SCAN_TOP_ODB=build/ofw_top_trial/results/asap7/ofw_top/base/3_place.odb \
-     SCAN_TOP_NETLIST=build/scan_shift/netlists/ofw_top_place.v
+(``6_final.v`` and ``6_final.odb`` at NUM_DX 20), the top rows from
+``make scan-shift-top`` on the routed top (the flow of commit 77c5cc6) with that
+tile inside. The top's run shifts 3,435 bits a chain and took about 40
+minutes on one thread. The placed trial top, before its clock tree, gave the
+same rows.
 
 A netlist named under ``build/scan_shift/netlists/`` is written from
 ``SCAN_TOP_ODB`` with ``write_verilog``, without taps and fillers. By default

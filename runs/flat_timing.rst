@@ -50,10 +50,70 @@ in place. The session first confirms that ``test_mode`` reaches nothing but
 the 171 ICG test enables. Those pins are then reported as unconstrained, and
 the check allows exactly that in shift.
 
+Routed run
+==========
+
+``make flat-timing`` on the routed top (flow of commit 77c5cc6, before any
+ECO) and the routed tile (hold margin 25 ps), each level with its own SPEF.
+Every crossing between the hub and a tile meets setup and hold at both
+corners, and every clock-domain crossing meets its 1,000 ps bound. The
+check fails on three hold paths that are not crossings:
+
+.. code-block:: text
+
+   flat_timing: FAIL func slow: worst hold slack -15.1 ps from pix_data[17] to u_intake/beat_data[17]$_DFF_P_/D
+   flat_timing: FAIL func fast: worst hold slack -10.9 ps from pix_data[17] to u_intake/beat_data[17]$_DFF_P_/D
+   flat_timing: FAIL shift fast: worst hold slack -4.0 ps from u_intake/high_half[10]$_DFF_P_/QN to u_sram7/u_mem/wd_in[74]
+
+The first two are the input hold miss that sign-off also reports at FF
+(-5.1 ps there). Here the port's clock reference is the mean arrival over
+the tiles' registers too, so it reads worse. The third lies at an SRAM
+input in shift mode, whose clock gates are open.
+
+=====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
+mode   corner  setup  hold   hub-tile setup  hub-tile hold  tile-hub setup  tile-hub hold  clock crossings (paths / slack)  unannotated
+=====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
+func   slow    39.6   -15.1  68.3            220.9          474.4           76.7           276 / 685.3                      0
+func   fast    228.8  -10.9  414.1           91.8           680.1           25.7           276 / 829.4                      0
+shift  slow    685.3  20.5   9068.3          220.9          9474.4          76.7           276 / 685.3                      0
+shift  fast    829.4  -4.0   9414.1          91.8           9680.1          25.7           276 / 829.4                      0
+=====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
+
+Tiles in func mode, worst slack in ps (endpoints)
+
+=======  =================  ================  =================  ================
+tile     hub-tile setup SS  hub-tile hold FF  tile-hub setup SS  tile-hub hold FF
+=======  =================  ================  =================  ================
+u_tile0  167.5 (338)        91.8 (338)        627.4 (20)         38.5 (20)
+u_tile1  183.5 (338)        97.9 (338)        677.1 (20)         27.6 (20)
+u_tile2  171.4 (338)        116.2 (338)       598.1 (20)         58.5 (20)
+u_tile3  75.3 (338)         184.1 (338)       474.4 (20)         125.9 (20)
+u_tile4  120.8 (338)        127.2 (338)       630.5 (20)         29.5 (20)
+u_tile5  209.1 (338)        105.0 (338)       651.3 (20)         25.7 (20)
+u_tile6  123.9 (338)        141.6 (338)       493.1 (20)         47.2 (20)
+u_tile7  68.3 (338)         133.8 (338)       599.7 (20)         37.6 (20)
+=======  =================  ================  =================  ================
+
+Clock crossings in func mode, set_max_delay of 1,000 ps, worst slack in ps
+
+=============  ===================  =====  =====  =====
+crossing       direction            paths  SS     FF
+=============  ===================  =====  =====  =====
+configuration  fab_clk to core_clk  112    811.3  907.5
+configuration  core_clk to fab_clk  1      826.1  914.9
+wake clear     fab_clk to core_clk  9      768.2  892.7
+wake clear     core_clk to fab_clk  1      825.1  914.3
+event records  core_clk to fab_clk  145    755.0  885.5
+event records  fab_clk to core_clk  1      820.3  911.5
+wake status    core_clk to fab_clk  5      732.0  875.2
+core reset     core_clk to fab_clk  1      685.3  829.4
+fabric reset   fab_clk to core_clk  1      789.8  894.2
+=============  ===================  =====  =====  =====
+
 Development run
 ===============
 
-The routed top does not exist yet, so the run below is ``make
+Before the top was routed, the run below was ``make
 flat-timing-dev`` on the trial placement of the top with the routed tile of
 the tile's own flow (25 ps hold margin). The top was placed against the
 tile's earlier views, whose pins are the same. That mode writes the netlist
@@ -136,10 +196,8 @@ Without the top's files both targets fail at once on the missing input.
 Not checked
 ===========
 
-The official run waits for the routed top. Until then nothing here covers the
-top's clock tree, its routed parasitics, or the skew between the hub's
-registers and the tiles' clock pins, which is what decides the crossings'
-hold. In the flat session the SDC's mean clock arrival also counts the tiles'
+Both levels use the flow's one extraction of each, not sign-off's per corner
+parasitics. In the flat session the SDC's mean clock arrival also counts the tiles'
 registers, which sign-off, reading the tiles as macros, leaves out, so the
 top's port paths are measured against a different reference register here.
 The scan shift paths (SI) are timed in func as well, because the ASAP7 scan

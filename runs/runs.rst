@@ -23,4 +23,10 @@ tile dx20, hold 25           ofw_tile   sign-off     +34.6   0         +19.2    
 top trial, channel 27 um     ofw_top    global rte   +51.9   0         not run    0         n/a    64,330   top_trial_channel_and_tree.rst
 top trial, own SRAM buffers  ofw_top    tree         -95.8   -95.8     -73.9      n/a       n/a    n/a      top_trial_channel_and_tree.rst
 flat timing, development     both       placed       +47.1   0         -6.0       n/a       n/a    n/a      flat_timing.rst
+top dx20, channel 27 um      ofw_top    tree         +13.9   0         +13.4      n/a       n/a    n/a      top_route_dx20.rst
+top dx20, channel 27 um      ofw_top    global rte   +10.0   0         +17.2      0         n/a    n/a      top_route_dx20.rst
+top dx20, channel 27 um      ofw_top    final        +35.8   0         -4.4       0         0      65,558   top_route_dx20.rst
+top dx20, channel 27 um      ofw_top    sign-off     +54.3   0         -5.1       0         0      65,558   top_route_dx20.rst
+top ECO, stopped             ofw_top    ECO route    n/a     n/a       n/a        n/a       689    n/a      top_route_dx20.rst
+flat timing, routed          both       final        +39.6   0         -15.1      n/a       n/a    n/a      flat_timing.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

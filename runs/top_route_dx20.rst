@@ -50,3 +50,53 @@ now follows ``ready`` alone, a register, and the beat register also loads
 beats that are not taken. Its users read it only in the cycle after an
 accepted beat, and the bench (sixteen runs), the four-state run and the
 mutants pass on the new RTL. The tree stage then ended at +13.9 ps.
+
+Sign-off run
+============
+
+``signoff run signoff/ofw_top.toml`` on this database passed 21 checks,
+DRC, gate-level simulation, mutants (93.3% and 90.0%), coverage (100% of
+lines and branches), crossings, levels and the frame-time goal among them,
+and failed eight:
+
+.. code-block:: text
+
+   FAIL  structure    9 unread inputs, 2 constant outputs not listed
+   FAIL  electrical   slew: clkbuf_sram_8/A 0.4449 ns at SS (at most 0.32)
+   FAIL  slack        hold/func/FF: -0.005067 ns, pix_data[17] to u_intake/beat_data[17]
+   FAIL  equiv        8 of 3739 macro inputs differ: u_tile*/scan_in
+   FAIL  lvs          1072 n-wells reach no tap: 38.07,275.67 um ...
+   FAIL  clocks       port_skew 0.055 ns (at most 0.05); slew/TT 68.8 ps (at most 60)
+   FAIL  ir           drop/VDD 1.97 %, drop/VSS 2.00 % (at most 1.5)
+   FAIL  rtl          112 registers of u_ref_window.g_tails.staging_tail differ
+
+The unread inputs (write data bits 24 to 31 and ``htrans[0]``) and the
+constant outputs (read data bits 28 and 29) follow from the register map,
+and are now listed with their reasons. The staging tail's words are renamed
+by synthesis, which maps the array through its memory passes, and are now
+listed as retimed. A check of those two items alone then passed structure,
+and left rtl with the tiles' ``scan_in`` pins and one register,
+``u_vote.u_rules.crossing[3]``, undecided because of them. The rest is
+listed in ``signoff/pending``:
+
+* The scan stitch puts each tile's chain after its hub flops, so the tile's
+  ``scan_in`` pin no longer has the RTL's driver. The pin is read only while
+  shifting, and the scan shift simulation passes every chain. Stitching the
+  tile's chain ahead of the hub flops keeps the RTL's connection.
+* u_sram7 and u_sram8 take their clock buffers' input from a branch about
+  200 um away. The flow's selection weighs arrival against distance too
+  lightly.
+* ``pix_data[17]`` misses hold at FF by 5 ps into the beat register (three
+  endpoints, 13.8 ps in all). The flow's own report read -4.4 ps.
+* The five n-wells that the report names lie inside u_tile4, u_tile5 and
+  u_tile7, and 1,072 is about the number of n-wells in eight tiles (137
+  each). The check does not see the tiles' own taps through the macro. The
+  tile's own run passes the same check on the same GDS.
+* The drop peaks at (115.4, 79.9) um, in the lower hub channel above
+  u_tile1, far from the M9 pins.
+
+An ECO (``make top-eco``, ``flow/ofw_top/eco.tcl``) for the clock edges and
+the input hold was run once and stopped by hand: after its first two
+routing passes 689 violations were left, 228 on M1 and 439 on M2 spacing
+around the new and resized cells, which routing does not remove. Its
+database is not used.

@@ -150,3 +150,10 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds flow/ofw_top/eco.tcl
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+
+# picture of the routed top
+top-image: $(TOP_WORK)/ofw_top_final.png
+
+$(TOP_WORK)/ofw_top_final.png: $(TOP_RESULTS)/6_final.gds flow/ofw_top/image.tcl
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui flow/ofw_top/image.tcl < /dev/null
