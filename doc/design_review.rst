@@ -17,8 +17,10 @@ id    failing case                                     severity  fix            
 R1    The first plan sent the read data of eight       high      Bank and slot selection sits beside the SRAMs,   global route of ofw_top and
       SRAMs, the write word, the addresses and the               so only three selected words (384 bits) cross    its congestion map (runs/)
       buses to u_tile2 and u_tile3 across the                    the row. The u_tile2 and u_tile3 buses run in
-      leftmost SRAM, about 1,725 wires against 984               the 19 um lower hub channel.
-      usable M6 tracks.
+      leftmost SRAM, about 1,725 wires against 984               the lower hub channel. At 19 um that channel
+      usable M6 tracks.                                          overflowed M6 beneath u_sram2 to u_sram4 in
+                                                                 the top's second global route, so it is now
+                                                                 27 um, with no overflow.
 R2    After a core reset the first complete frame      high      A reference-valid flag, cleared by a core reset  core_reset, edges
       was searched against a slot not written since              and by a dropped frame. The first complete
       the reset, giving 192 vectors of stale or                  frame after it only becomes the reference.

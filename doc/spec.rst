@@ -323,8 +323,12 @@ edge  register                                         level
 11    winning vector                                    hub
 ====  ===============================================  =====
 
-That is 11 cycles against the limit of 14, which leaves three stages for the
-layout to claim if a crossing proves too long.
+That is 11 cycles against the limit of 14 for block rows 0 to 10. In block
+row 11 the last reference read is row 95 at step 3, because rows 96 to 98 lie
+past the frame and are not read, so those blocks take 14 cycles, the limit
+itself. Blocks at ``bx`` 14 and 15 have no just-in-time read of their own at
+NUM_DX = 20 (their newest word lies past the frame). A stage added on this
+path would therefore break the limit for the last block row.
 
 Vote and outputs
 ================
