@@ -7,14 +7,14 @@ eight threads, with the routed tile's views (hold margin 25 ps) and the
 27 um lower channel. Synthesis, floorplan and placement took 10 minutes, the
 tree 3, global route 11, detailed route 85 and the final report 6.
 
-=======  ================  =============  ==========  ========  ========
-stage    setup WNS at SS   hold at FF     clock slew  overflow  DRC
-=======  ================  =============  ==========  ========  ========
-cts      +13.9, TNS 0      +13.4          84.9 ps
-grt      +10.0, TNS 0      +17.2          70.8 ps     0
-route                                                           0
-final    +35.8, TNS 0      -4.4, TNS -9.6 77.0 ps
-=======  ================  =============  ==========  ========  ========
+=======  ================  ===============  ==========  ========  ===
+stage    setup WNS at SS   hold at FF       clock slew  overflow  DRC
+=======  ================  ===============  ==========  ========  ===
+cts      +13.9, TNS 0      +13.4            84.9 ps
+grt      +10.0, TNS 0      +17.2            70.8 ps     0
+route                                                             0
+final    +35.8, TNS 0      -4.4, TNS -9.6   77.0 ps
+=======  ================  ===============  ==========  ========  ===
 
 Clock slew is the worst at a register clock pin at SS. The tree stage added
 10,676 hold buffers (the default share of 20% stopped at 8,406 in the run
@@ -94,6 +94,13 @@ listed in ``signoff/pending``:
   tile's own run passes the same check on the same GDS.
 * The drop peaks at (115.4, 79.9) um, in the lower hub channel above
   u_tile1, far from the M9 pins.
+* Ten scan ports reach their chain's flop with no port buffer, because the
+  stitch after placement connects them directly.
+
+A second whole run with the configuration and the pending list in place
+passed 22 checks. Every miss was open except ``electrical:port_buffers``,
+which the first run's summary had not shown and which was listed after the
+second run started. Run alone with its row, ``electrical`` is open.
 
 An ECO (``make top-eco``, ``flow/ofw_top/eco.tcl``) for the clock edges and
 the input hold was run once and stopped by hand: after its first two
