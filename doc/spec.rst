@@ -492,18 +492,27 @@ the 12 um channel, rounded down to the grid of sites and M5 tracks (0.432 um)
 across and of rows (0.27 um) upward, so no channel exceeds 12 um. That gives
 a pitch of 88.128 um across and 88.02 um upward.
 
+The microcontroller takes the upper right quarter of the bounding box, so
+the box is twice as tall as the notch's lower edge (the band's top at
+193.41 um), rounded up to whole rows: 386.91 um, with the notch 193.5 um
+tall against a quarter of 193.455 um. The upper arm sits against the top
+edge, which leaves a 29.07 um hub channel between the band and u_tile4 and
+u_tile5, at the L's inside corner, where the upper arm's row buses meet the
+SRAM row.
+
 =================  ======================================  ======================================
 region             place (x, y in um, origin bottom left)  contents
 =================  ======================================  ======================================
-bounding box       340.524 x 369.63
+bounding box       340.524 x 386.91
 notch              x > 170.262, y > 193.41                 the sensor-hub microcontroller
 bottom row         y 0.27 to 76.41                         u_tile0 to u_tile3 at x 0, 88.128,
                                                            176.256 and 264.384, R0
 lower hub channel  y 76.41 to 103.41, full width           buses to u_tile2 and u_tile3
 hub band           y 103.41 to 193.41, full width          hub logic at x < 156, SRAM row at
                                                            x 156.03 to 338.51, y 109.39
-upper arm          x < 164.27, y 205.20 to 369.36          u_tile4, u_tile5 (y 205.20), u_tile6,
-                                                           u_tile7 (y 293.22), all MX
+upper hub channel  x < 170.262, y 193.41 to 222.48         hub logic, row buses to the upper arm
+upper arm          x < 164.27, y 222.48 to 386.64          u_tile4, u_tile5 (y 222.48), u_tile6,
+                                                           u_tile7 (y 310.50), all MX
 =================  ======================================  ======================================
 
 The SRAMs stand upright (16.72 x 84 um, pins on M4 on one side) in mirrored

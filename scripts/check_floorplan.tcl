@@ -304,6 +304,17 @@ proc check_top_floorplan {block die tiles srams} {
   if {!$found} {
     fail "no hard placement blockage over the notch x > [microns $notch_x], y > [microns $notch_y]"
   }
+
+  # The notch is the box's upper right quarter, to within a row and a site.
+  set half_width [expr {([$die xMax] - [$die xMin]) / 2.0}]
+  set half_height [expr {([$die yMax] - [$die yMin]) / 2.0}]
+  set notch_width [expr {[$die xMax] - $notch_x}]
+  set notch_height [expr {[$die yMax] - $notch_y}]
+  if {abs($notch_width - $half_width) > 0.054 * $dbu || abs($notch_height - $half_height) > 0.27 * $dbu} {
+    fail "notch [microns $notch_width] x [microns $notch_height] um, the quarter is [microns $half_width] x [microns $half_height] um"
+  } else {
+    pass "notch [microns $notch_width] x [microns $notch_height] um, the quarter [microns $half_width] x [microns $half_height] um"
+  }
   set blocked {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

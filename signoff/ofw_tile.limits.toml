@@ -27,3 +27,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 76.14 x 76.14 um, the synthesized area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5797.3

@@ -91,3 +91,10 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1699
+
+# outline fixed at RTL freeze: bounding box 340.524 um wide and twice the notch's
+# lower edge high (386.82 um with the lower part as built), so that the notch is
+# exactly the upper-right quarter; the bound allows snapping to the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 131850

@@ -32,12 +32,19 @@ namespace eval ::plan {
   set box_width [expr {3 * $tile_pitch + $tile_width}]
   set band_bottom [expr {$edge + $tile_height + $lower_channel}]
   set band_top [expr {$band_bottom + $band_height}]
-  set upper_y [expr {ceil(($band_top + $channel - $grid_y) / $grid_y) * $grid_y}]
-  set top_y [expr {$upper_y + $row_pitch}]
-  set box_height [expr {$top_y + $tile_height + $edge}]
+
+  # The microcontroller takes the upper right quarter, so the box is twice as
+  # tall as the notch's lower edge, the band's top, rounded up to whole rows.
+  # The upper arm sits against the box's top edge, and the height this adds
+  # goes to the hub channel under u_tile4 and u_tile5.
+  set box_height [expr {ceil(2.0 * $band_top / $grid_y - 1e-6) * $grid_y}]
+  set top_y [expr {$box_height - $edge - $tile_height}]
+  set upper_y [expr {$top_y - $row_pitch}]
+  if {$upper_y < $band_top + $channel} {
+    error "plan: upper arm at $upper_y um leaves less than $channel um above the band"
+  }
   set core [list 0.0 $edge $box_width [expr {$box_height - $edge}]]
 
-  # The microcontroller takes the upper right quarter.
   set notch_x [expr {floor($box_width / 2 / 0.054) * 0.054}]
   set notch_y $band_top
   set notch [list $notch_x $notch_y $box_width $box_height]
