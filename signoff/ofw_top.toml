@@ -165,10 +165,3 @@ reason = "no register is wider than 24 bits, so write data bits 24 to 31 are ign
 what = "constant_output"
 names = ["ahb_hrdata[28]", "ahb_hrdata[29]"]
 reason = "no register has a bit 28 or 29 that can be 1 (ID is 0x4F465701, LOG_DATA uses bit 31), so they always read 0"
-
-# Synthesis maps the staging tail array through its memory passes, which
-# renames its words: only entries 0 and 1 keep a name of the RTL's, and they
-# hold other words. The equivalence of synthesis and layout is proved apart.
-[[retimed]]
-registers = ["u_ref_window.g_tails.staging_tail*"]
-reason = "the staging tail array is mapped to flops through the memory passes of synthesis, which rename its words"

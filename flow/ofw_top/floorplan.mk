@@ -12,3 +12,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/pins.tcl
+
+# The tiles' own tap cell. The LVS well check counts as taps only the tap
+# masters that the block itself places, so with the platform's RVT tap here
+# no n-well inside a tile found its tap.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L

@@ -22,3 +22,8 @@ export SYNTH_ARGS = -noabc
 # The platform sets this list after the design, so only override holds it.
 # DFFHQx4 has no scan twin, and the clock gates come from the RTL wrapper.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Unpacked arrays stay registers under their own names. Inferred as
+# memories, the staging tail's words were widened and renamed by the memory
+# passes, and the RTL and the netlist no longer matched register for register.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
