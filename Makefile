@@ -127,30 +127,6 @@ $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/ofw_tile/views.tcl constr
 
 include flow/ofw_top/ofw_top.mk
 
-# CI: function checks of both levels beside the tile's flow through placement,
-# then the early sign-off of both levels and the layout checks with their bad inputs
-CI_WORK = build/ci
-CI_SIGNOFF = signoff run -j 6
-
-.PHONY: ci ci-function ci-layout ci-function-tile ci-function-top
-
-ci:
-	$(MAKE) -j 2 ci-function ci-layout
-
-ci-function: ci-function-tile ci-function-top
-
-ci-function-tile:
-	$(CI_SIGNOFF) signoff/ofw_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_WORK)/function_tile
-
-ci-function-top: ci-function-tile
-	$(CI_SIGNOFF) signoff/ofw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_WORK)/function_top
-
-ci-layout:
-	$(MAKE) four-state four-state-bad tile-place tile-check-placed tile-check-placed-bad tile-check-floorplan tile-check-floorplan-bad
-	$(CI_SIGNOFF) signoff/ofw_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_WORK)/early_tile
-	$(MAKE) top-synth
-	$(CI_SIGNOFF) signoff/ofw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_WORK)/early_top
-
 # tile floorplan and scan targets, and the same check on a copy with a pin moved
 $(TILE_WORK)/settings.tcl: flow/ofw_tile/config.mk $(TILE_STAMPS)/floorplan $(TILE_STAMPS)/place
 	$(TILE_ORFS) vars > /dev/null
@@ -228,5 +204,5 @@ four-state-bad:
 	tail -2 $(FOUR_STATE_WORK)/bad/run.log
 	grep -q "^FOUR STATE FAIL" $(FOUR_STATE_WORK)/bad/run.log
 
-# the project's own checks on the final layouts
+# the project's own checks on the final layouts, the hand-off and CI
 include $(wildcard make/*.mk)
