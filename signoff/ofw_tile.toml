@@ -19,19 +19,20 @@ sdc = ["constraints/ofw_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/ofw_tile_shift.sdc"]
 
-# the specification's tile port budgets
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
+# The specification's tile port budgets. The scan entry comes first, since
+# the first entry that matches a port binds.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
