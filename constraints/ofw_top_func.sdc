@@ -57,15 +57,16 @@ set_output_delay {*}$fab_outside -max 1800 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # scan chains, 0 to 7 on the core clock and 8 on the fabric clock
-# Nothing is shifted in this mode, but the chain ends are still timed. The
-# inputs get the budget of the other pins of their clock. Each core chain
-# ends in its tile, up to 350 um from the bottom edge, so the outputs get
-# only a nominal 100 ps outside.
+# Nothing is shifted in this mode, but the chain ends are still timed. Each
+# core chain starts in its tile, as the RTL connects it, up to 350 um from
+# the bottom edge, so the inputs get only a nominal 100 ps outside. The
+# outputs leave from hub flops and get the budget of the other pins of their
+# clock.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -max 500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fab_outside -max 1800 [get_ports {scan_in[8]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[8]}]

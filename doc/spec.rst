@@ -430,6 +430,9 @@ registers use a synchronous reset or none, because no ASAP7 scan flip-flop has
 an asynchronous reset. Every clock gate's enable is ORed with its domain's
 reset, so registers behind a closed gate are still reset. The tile takes a
 registered copy of the internal core reset as its synchronous ``core_rst_n``.
+The RTL writes one copy for each tile, and synthesis merges the eight equal
+registers into one, which drives all eight tiles across the block. The net
+is buffered like any other and is timed at every corner.
 
 Each reset must stay low for at least 20 ns while both clocks run. That is five
 fabric cycles, enough for the other domain's synchronizer to see the internal
@@ -552,13 +555,50 @@ Clocking
 The core clock enters at the bottom centre and runs up a trunk into the band.
 Each tile's clock pin is a sink whose insertion delay comes from the tile's
 timing view, and the hub's registers are balanced to it, because every
-crossing has one cycle. The tree builder would put the SRAMs on the same
-macro tree as the tiles, balanced to the tiles' insertion delay and so about
-250 ps ahead of the hub's registers at SS. Their clock pins are therefore
-taken off before the tree is built. Each SRAM then gets a buffer of its own
-beside its clock pin, fed from the branch of the register tree, behind no
-clock gate, that brings it about 30 ps ahead of the registers' mean
-arrival. Being early helps the read paths, whose clock-to-output is the
-SRAM's, and costs hold on its inputs, which the hold repair pays. A tile
-clock pin that the macro tree reaches with an edge slower than 60 ps also
-gets a buffer of its own beside the pin.
+crossing has one cycle. With the tile's own insertion of about 240 ps at SS,
+the tile clock pins are reached about 250 ps ahead of the hub's registers.
+
+The tree builder makes two trees from the clock pin. The macro tree reaches
+the tile clock pins and the hub's 99 top-level clock gates, each gate
+balanced by the delay of its own gated tree. The register tree reaches the
+hub's ungated registers. Left as built, the two trees put the hub's
+registers between 591 and 812 ps at SS. The latest were the SRAM address
+registers beside the SRAM row's right end, which the register tree reached
+over a 150 um wire. Hold repair then bought 10,676 buffers, most of them on
+scan inputs between registers on different leaves.
+
+The flow therefore works on the built tree in four steps
+(``flow/ofw_top/cts_repair.tcl`` and ``cts_balance.tcl``):
+
+#. Each clock gate and each register-tree leaf whose registers sit more than
+   35 ps from the hub's mean arrival is moved, worst first, to the branch
+   within 250 um whose arrival brings them nearest to the mean. A branch
+   takes at most three such groups, and a feed longer than 60 um gets a
+   repeater every 60 um.
+#. The SRAM clock pins are taken off before the tree is built. Each SRAM gets
+   a buffer of its own beside its clock pin, fed in the same way from the
+   branch that brings it about 30 ps ahead of the registers' mean. Being
+   early helps the read paths, whose clock-to-output is the SRAM's, and costs
+   hold on its inputs, which the hold repair pays.
+#. A tile clock pin reached with an edge slower than 60 ps gets a buffer of
+   its own, and a clock buffer whose loads see more than 55 ps at SS goes up
+   a size, twice at most.
+#. The scan chains are stitched again by clock leaf, so that a chain steps
+   from one leaf to another only between groups of flops.
+
+The targets below are measured on the final layout by
+``scripts/check_clock_tree.tcl`` (``make top-check-clock``). Sign-off's own
+limits are the 60 ps of clock slew at TT and the 50 ps of port skew.
+
+=====================================================  ==============  ====================================
+figure                                                 target          reason
+=====================================================  ==============  ====================================
+mean arrival at the hub's registers, SS                750 ps at most  latency of the block's clock
+every hub register against that mean, SS               within 100 ps   hold repair on scan and short paths
+port registers against the mean, SS                    within 50 ps    the port budgets count from the mean
+tile clock pin plus the tile's insertion, SS           within 60 ps    one-cycle crossings
+SRAM clock pin against the mean, SS                    60 ps early to  read paths early, input hold bounded
+                                                       10 ps late
+clock slew at every tree pin, TT                       60 ps at most   sign-off's limit
+clock slew at every tree pin, SS                       70 ps at most   the tree is built to 55 ps at SS
+=====================================================  ==============  ====================================

@@ -14,9 +14,9 @@ signoff-top: signoff-tile $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/ofw_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory tile-check-final top-check-final slvt-share latency scan-shift \
+	$(MAKE) --no-print-directory tile-check-final top-check-final top-check-clock slvt-share latency scan-shift \
 		flat-timing handoff handoff-check four-state
 
 own-checks-bad: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory tile-check-placed-bad tile-check-floorplan-bad top-check-floorplan-bad \
-		slvt-share-bad latency-bad scan-shift-bad flat-timing-bad four-state-bad
+		top-check-clock-bad slvt-share-bad latency-bad scan-shift-bad flat-timing-bad four-state-bad

@@ -14,8 +14,8 @@ odb = "$top/$stage.odb"
 gds = "$top/6_final.gds"
 
 # Budgets of the pins outside the specification's modes. In functional
-# operation the chain inputs get those of the other pins of their clock and
-# the core chain outputs, which leave from the tiles, a nominal 100 ps. The
+# operation the core chain inputs, which run up to the tiles, get a nominal
+# 100 ps, and the chain outputs those of the other pins of their clock. The
 # functional pins keep theirs while shifting.
 [[timing.port]]
 name = "scan_in[8]"
@@ -34,13 +34,13 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

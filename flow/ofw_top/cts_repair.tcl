@@ -30,20 +30,17 @@ proc clock_branches {net} {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sum 0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne ""} {
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-}
-set target [expr {$sum / $count}]
+source [file join [file dirname [info script]] scan_procs.tcl]
+source [file join [file dirname [info script]] cts_balance.tcl]
+
+# Clock gates and register leaves to the registers' mean
+set target [balance_register_mean]
+set moved [balance_groups $block [$block findNet core_clk] $target 20.0 250.0 0.25]
+utl::info FLW 967 [format "%d clock groups moved towards the registers' mean of %.1f ps" $moved $target]
+estimate_parasitics -placement
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] free_test_inputs.tcl]
+set target [balance_register_mean]
 
 # Each SRAM clock aims 30 ps ahead of the registers, which favours its read
 # paths over its input hold. The buffer's delay with its input wire, and the
@@ -57,6 +54,8 @@ foreach {name net_name} $::sram_clock_nets {
     dict set branches $net_name [clock_branches [$block findNet $net_name]]
   }
 }
+# A feed longer than 60 um gets a repeater every 60 um, or the SRAM buffer
+# sees a slow edge (445 ps at the slow corner over 200 um).
 foreach {name net_name} $::sram_clock_nets {
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -69,20 +68,27 @@ foreach {name net_name} $::sram_clock_nets {
     }
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set repeaters [balance_repeaters $distance]
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival [expr {[get_property $driver_pin arrival_max_rise] + $buffer_delay + $wire_delay * $distance}]
-    set error [expr {abs($arrival - $aim)}]
+    set arrival [expr {[get_property $driver_pin arrival_max_rise] + $buffer_delay
+                       + 25.0 * $repeaters + $wire_delay * $distance}]
+    set error [expr {abs($arrival - $aim) + 10.0 * $repeaters}]
     if {$parent eq "NULL" || $error < $best} {
       set parent $candidate
       set master [[$driver getInst] getMaster]
       set best $error
       set estimate $arrival
+      set feed $distance
+      set feed_repeaters $repeaters
+      set feed_from [list $x $y]
     }
   }
   if {$parent eq "NULL"} {
     utl::error FLW 962 "no register branch of $net_name for $name"
   }
   regexp {u_sram(\d+)} $name -> index
+  set parent [balance_feed $block $parent clkbuf_sram_$index $feed_from [list $pin_x $pin_y] $feed_repeaters]
+
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
@@ -91,7 +97,8 @@ foreach {name net_name} $::sram_clock_nets {
   $iterm connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 963 [format "%s clk from %s, about %.0f ps against the registers' %.0f ps" $name [$parent getName] $estimate $target]
+  utl::info FLW 963 [format "%s clk %.0f um from its branch over %d repeaters, about %.0f ps against the registers' %.0f ps" \
+    $name $feed $feed_repeaters $estimate $target]
 }
 
 # The macro tree reaches some tiles over a long wire, with a slow edge at
@@ -122,10 +129,21 @@ foreach cell [get_cells -hierarchical -filter "ref_name == ofw_tile"] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+set resized [balance_upsize 55.0]
+utl::info FLW 968 "$resized clock buffers upsized or split for their edges"
+detailed_placement
 
-# Hold repair at the top needs more buffers than the default share of the
-# instances: every scan input between registers on different leaves needs
-# one, as do the SRAM inputs.
+# Chains again, now by clock leaf
+# Stitched by location alone, most scan inputs took their data from a flop
+# on another leaf of the tree, and hold repair put a buffer on 9,013 of them.
+set scan_flops [scan_flops $block]
+set strip_width [expr {20.0 * $dbu}]
+lassign [scan_cluster_order [dict get $scan_flops core_clk] $strip_width] order bounds
+scan_stitch_core $block [scan_split_at $order $bounds 8]
+lassign [scan_cluster_order [dict get $scan_flops fab_clk] $strip_width] order bounds
+scan_stitch_fabric $block $order
+estimate_parasitics -placement
+
 repair_timing_helper -setup -hold -max_buffer_percent 40
 
 detailed_placement
