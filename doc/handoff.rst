@@ -3,117 +3,308 @@ Nowcast-OFW hand-off views
 ==========================
 
 The chip top receives both hardened levels, the block ``ofw_top`` and the
-search tile ``ofw_tile`` that it contains eight times. ``make handoff`` writes
-each level's views from its routed results into ``build/handoff/<level>/``,
-beside a generated ``MANIFEST`` that lists every file, its source and its
-SHA-256. The block's GDS already contains the tile's layout, and its LEF and
-timing models stand alone. The tile's views serve flat timing and checks of
-the block's netlist, which instantiates ``ofw_tile``. Note that the nine SRAM
-cells in the block's GDS are empty, because the platform's
-``fakeram_256x128`` has an abstract and a typical timing view but no layout.
+search tile ``ofw_tile`` that it contains eight times. ``make handoff``
+writes each level's views from its routed database into
+``build/handoff/<level>/``, beside a ``MANIFEST`` that lists every file with
+its source and SHA-256. What the chip team needs to place and time the block
+is in the integration notes (*Nowcast-OFW integration notes*). This document
+says how the views are made and how they are checked.
 
-The tile's hand-off LEF obstructs M1 to M6, where the tile routes. The top's
-own flow reads another abstract of the tile, with M6 left out, because the
-global router also closes the layer above a macro's highest obstruction and
-would lose M7 over the tiles. That one stays in the top's flow.
+The databases are taken from make variables, ``HANDOFF_TILE_RESULTS``,
+``HANDOFF_TOP_RESULTS`` and ``HANDOFF_TILE_VIEWS``, which default to the
+flow's results, so a copy of a routed database can stand in for them. The
+sign-off reports that the Liberty check compares with come from
+``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` (``build/signoff/<level>``),
+and the constraints and sign-off configuration from ``HANDOFF_CONSTRAINTS``
+and ``HANDOFF_CONFIGS``, so that an older run is compared with the files it
+was signed off with.
 
-Hand-off views
-==============
+Views
+=====
 
-=======================  =====  ===========  ======================================================
-file                     level  corner/mode  how it is made
-=======================  =====  ===========  ======================================================
-``<level>.gds``          both                copy of the level's ``6_final.gds``
-``ofw_top.lef``          block               ``write_abstract_lef -bloat_occupied_layers`` on
-                                             ``6_final.odb``, each layer's obstruction cut to the L
-                                             (``flow/ofw_top/handoff_lef.tcl``)
-``ofw_tile.lef``         tile                ``write_abstract_lef -bloat_occupied_layers`` on
-                                             ``6_final.odb``, obstructed on M1 to M6
-                                             (``flow/ofw_tile/handoff_lef.tcl``)
-``<level>_slow.lib``     both   SS           ``write_timing_model`` on ``6_final.odb`` and
-                                             ``6_final.spef``, SS libraries only
-``<level>_fast.lib``     both   FF           the same with FF libraries only
-``<level>.v``            both                copy of ``6_final.v``
-``<level>.spef``         both                copy of ``6_final.spef``
-``<level>_func.sdc``     both   func         copy of ``constraints/<level>_func.sdc``
-``<level>_shift.sdc``    both   shift        copy of ``constraints/<level>_shift.sdc``
-=======================  =====  ===========  ======================================================
+==================================  ==========================================================
+file                                how it is made
+==================================  ==========================================================
+``<level>.gds``                     copy of the level's ``6_final.gds``; the block's contains
+                                    the tile
+``ofw_top.lef``                     written from ``6_final.odb`` by
+                                    ``flow/ofw_top/handoff_lef.tcl``: the L, M1 to M7
+                                    obstructed, M8 straps, supply pins on M9
+``ofw_tile.lef``                    ``write_abstract_lef`` of ``6_final.odb``, obstructed on
+                                    M1 to M6 (``flow/ofw_tile/handoff_lef.tcl``)
+``<level>_<corner>.lib``            timing model at SS (``slow``) and FF (``fast``),
+                                    ``scripts/handoff_liberty.tcl``
+``<level>_<corner>_min.lib``        its twin for min analysis, with the earliest output
+                                    arrivals
+``<level>.v``                       copy of ``6_final.v``
+``<level>_powered.v``               ``write_verilog -include_pwr_gnd`` of ``6_final.odb``,
+                                    with the same cells (``scripts/handoff_netlist.tcl``)
+``<level>_<corner>.spef``           copy of ``6_final.spef`` for SS, TT and FF
+``<level>_<mode>_<corner>.sdc``     constraints of ``func`` and ``shift`` at SS and FF, with
+                                    every clock arrival as a number
+                                    (``scripts/handoff_sdc.tcl``)
+``<level>_clocks.tsv``              the clock arrivals that those SDC files count from
+``MANIFEST``                        source and SHA-256 of each file, written by
+                                    ``make handoff``
+==================================  ==========================================================
+
+Sign-off extracts the parasitics itself and reads one extraction at SS, TT
+and FF, because ASAP7 has a single set of RC rules. Its extraction of the
+previous block carries the same values as the flow's ``6_final.spef``, which
+is therefore handed off for each corner.
+
+The tile's LEF obstructs M1 to M6, where the tile routes, and its outline and
+pins must equal those of the abstract the block was built with, or the
+target stops. That abstract leaves M6 out, because the global router also
+closes the layer above a macro's highest obstruction and would lose M7 over
+the tiles, and stays in the top's flow.
 
 Timing models
--------------
+=============
 
-Each model is written in its own OpenROAD session with one corner loaded,
-because with several corners in a session the fast model gets the slow
-clock-to-output. The session reads that corner's cell libraries, and for the
-block also the tile's model of that corner and the SRAM's single typical view,
-which the block's constraints derate. The clocks are propagated through the
-routed tree (``::clock_tree_built`` is set before the constraints are read),
-and every loaded net must carry extracted parasitics, so the block's model
-can't be written before its SPEF exists. Both levels share
-``flow/common/timing_view.tcl``, and the tile's own ``flow/ofw_tile/views.tcl``
-is the same script that writes the views the top is built with. The
-hand-off copy of the tile's model must be identical to those views, or
-``make handoff`` stops.
+Each model is written in its own OpenROAD session with only that corner's
+libraries, and for the block the tile's view of that corner and the SRAM's
+typical view. ``write_timing_model`` first writes the model from the
+functional hand-off SDC without ``set_driving_cell``, as
+``flow/common/timing_view.tcl`` does for the views the top is built with.
+For the tile this model must be identical to those views, or ``make
+handoff`` stops.
 
-The models are written from the functional constraints with
-``set_driving_cell`` removed. The model would otherwise add the clock port's
-driving cell to every arc, about 25 ps, and the chip top would read hold at
-the block better than it is.
+That model does not agree with sign-off. For the tile of the previous block
+its port slacks were up to 38 ps better than sign-off's at SS, for three
+reasons that we found by timing it against the routed netlist:
+
+* ``write_timing_model`` leaves out the derates. The model written with the
+  5% OCV in force is byte for byte the one written without.
+* It takes every input with an ideal edge, while sign-off drives each port
+  through the budgets' ``BUFx2_ASAP7_75t_R``, and the slower edge slows the
+  first stages inside.
+* A load set after the SPEF is read is not seen by the timer until the SPEF
+  is read again, so a sweep of output loads in one session gives wrong
+  tables.
+
+``scripts/handoff_liberty.tcl`` therefore measures every arc again on the
+routed netlist, with the hand-off SDC and its driving cells, and writes the
+values into the model's own tables:
+
+* A setup or hold arc is the worst slack from the input, rising and falling,
+  with the derates, less the driving cell's delay that the chip's timer adds
+  into the pin's capacitance (derated as the chip derates it). The chip does
+  not derate a check arc, so these arcs carry the block's OCV.
+* A clock-to-output arc is the nominal arrival at the output, at each load of
+  its table, less the clock driver's delay. The SPEF is read again after
+  each load. The table's loads become the pin's own capacitance plus the
+  load outside, which is what the timer looks up. The chip derates these
+  arcs with its own cells.
+* A Liberty arc holds one value, and hold at an output needs the earliest
+  arrival, while setup needs the latest. The model keeps the latest, and its
+  twin ``<level>_<corner>_min.lib`` the earliest, for ``read_liberty -min``.
+
+Arcs with no timed path, the clock tree attributes and the resets' arcs,
+which come from ``set_max_delay``, keep their nominal values.
 
 Constraints
------------
+===========
 
-The SDC files are the project's constraints by mode, unchanged. ``func``
-holds ``test_mode`` and ``scan_en`` at 0 and ``shift`` holds both at 1. The
-flow itself frees both inputs (``free_test_inputs.tcl``), so that repair sees
-the shift paths and the clock gates' test enables at once. Its
-``6_final.sdc`` carries that state, and is therefore not handed off. Both
-SDC files source ``/opt/signoff/sdc.tcl``, which gives ``at_mean_arrival``
-for the port budgets, so the chip top needs that file where it reads them.
+The project's constraints count each port budget from the register nearest
+the mean clock arrival, which they find at run time by sourcing the sign-off
+command's ``sdc.tcl``. The hand-off SDC files replace every such figure by a
+number. ``scripts/handoff_sdc.tcl`` reads the mode's constraints on the
+routed database at one corner, takes the reference register and its early
+and late arrival, and rewrites each ``set_input_delay`` and
+``set_output_delay`` on the clock port itself: an input arrives its budget
+after the arrival (late for ``-max``, early for ``-min``), and an output must
+leave its budget before it. Each figure's source is named in a comment, and
+``set_propagated_clock`` is written out. The result needs no file of the
+sign-off command, and there is one file per mode and corner, since the
+arrivals differ between SS and FF.
+
+Sign-off's reports give the same reference register and arrival in both
+modes. In shift, with ``test_mode`` at 1, the timer finds no propagated clock
+at some registers behind clock gates, the tile's reference register among
+them, so the script reads the constraints with their case analysis last and
+keeps each reference as the constraints find it. Timed on the routed tile at
+SS, the shift file then gives sign-off's port slacks to within 0.02 ps, and
+the functional files do so on both levels to within 0.05 ps.
 
 The L in the LEF
 ================
 
-The block is an L whose notch, the upper right quarter of the bounding box,
-holds the sensor-hub microcontroller. The notch's corner comes from
-``flow/ofw_top/plan.tcl``, as in the floorplan (specification, *Floorplan*).
-With the current plan the bounding box is 340.524 x 369.63 um and the notch
-lies at x > 170.262 and y > 193.41.
-
-The LEF keeps ``SIZE`` at the bounding box, as LEF requires, and describes
-the L by its obstructions alone. On every layer, implants and M1 to M9, the
-obstruction is two rectangles, the band under the notch (y < 193.41, full
-width) and the arm beside it (x < 170.262). Nothing of the block lies in the
-notch, and the pins stay where the layout has them, on the bottom edge and on
-the notch's inner edges.
+The block's LEF is written from the database by
+``flow/ofw_top/handoff_lef.tcl`` rather than by ``write_abstract_lef``. The
+notch's corner comes from ``flow/ofw_top/plan.tcl``, as in the floorplan
+(specification, *Floorplan*). The script stops if any instance, supply shape
+or signal pin of the layout reaches into the notch. ``SIZE`` is the bounding
+box, as LEF requires, and the L is given by its obstructions: on M1 to M7
+the band under the notch and the arm beside it. M8 holds the block's supply
+mesh, which is obstructed strap by strap. The supply pins are the M9 straps,
+cut to the L, and nothing else is on M9, so the chip's grid can land on them.
 
 LEF 5.8 also offers an ``OVERLAP`` obstruction, a polygon of the true outline
 that a placer uses for overlap. We leave it out. The platform's tech LEF has
 its ``OVERLAP`` layer commented out, and OpenROAD then drops the whole
 ``OBS`` section of a macro that names that layer (``ODB-0176`` undefined
 layer), so the block would reach the chip top with no obstructions at all.
-With the layer defined, OpenROAD reads the polygon, but its
-``check_placement`` still ignores it, and a chip top would need its own copy
-of the tech LEF to read it.
 
-The chip top must place the microcontroller as a fixed macro by location.
-A placer that judges macros by their ``SIZE`` rectangle would report an
-overlap, and OpenROAD's ``check_placement`` does not compare macros with each
-other at all. It passed a stand-in placed over ``u_tile0``.
+Checks
+======
 
-Check
-=====
+``make handoff-check`` runs both checks below, each first on the hand-off
+views and then on every bad input of its own under ``tests/cases``, which
+must fail.
 
-``make handoff-check`` reads the platform's tech and cell LEFs, the block's
-LEF and a stand-in for the microcontroller (``tests/cases/ofw_mcu_standin.lef``,
-160 x 166 um, which is the notch less at least 5 um on each side). It makes a
-chip-top die, places ``ofw_top`` at (20, 20) and the stand-in 5 um inside the
-notch, and compares the geometry in odb. The check fails when a pin or
-obstruction of the block lies under the stand-in, when the stand-in is not
-inside the block's bounding box (where only the L's shape can keep them
-apart), or when the block has no obstruction spanning its outline on any of
-M1 to M9. The last case catches a LEF whose obstructions were dropped on
-reading.
+Integration
+-----------
 
-The same check then runs with the stand-in moved 20 um to the left, over the
-arm (``tests/cases/check_handoff_standin_on_arm.tcl``), and must fail.
+``scripts/check_integration.tcl`` reads only the platform's tech LEF and the
+block's hand-off LEF, as a chip top would. It takes the upper right quarter
+of the LEF's bounding box, makes a stand-in microcontroller of exactly that
+size, and places the block at (20, 20) and the stand-in in the quarter. It
+fails on any pin or obstruction of the block under the stand-in, on
+obstructions of M1 to M7 that do not span the bounding box (a LEF whose
+obstructions were lost on reading), on a pixel, AHB-Lite, clock, reset or
+test pin off the bottom edge, on a wake or vector pin off the notch's inner
+edge, and on a supply pin that a chip M9 grid cannot reach (off M9, or under
+an obstruction there).
+
+========================================  =======================================
+bad input                                 change
+========================================  =======================================
+``check_integration_standin_row_taller``  the stand-in one row (0.27 um) taller
+``check_integration_pin_moved``           ``wake_irq`` moved to the bottom edge
+``check_integration_supply_on_m8``        the ``VDD`` pin on M8
+``check_integration_gds_wire_in_notch``   an M7 wire in the notch of the GDS
+========================================  =======================================
+
+``scripts/check_integration.py`` reads the block's and the tile's GDS with
+the block's LEF. It fails when the layout reaches beyond the LEF's box, when
+a shape on a layer of the PDK's layer map lies in the quarter, or when
+``ofw_tile`` is not placed eight times or differs in its own shapes and
+placements from the tile's GDS. Shapes on other layers in the quarter are
+listed as notes.
+
+Liberty check
+-------------
+
+``scripts/check_liberty_ports.py`` checks each level's models against
+sign-off at the ports. In a fresh ``sta`` session it reads a model and its
+twin, the driving cell's library and a wrapper netlist with one instance of
+the level, and applies the specification's port budgets of the functional
+mode, the ``[[timing.port]]`` entries of the level's configuration and
+limits, with the first entry that matches binding. The budgets count from
+the clock arrivals in ``<level>_clocks.tsv``, each input has its budget's
+driving cell, each output its load, and the 5% OCV is applied as the chip
+applies it. It then reports setup and hold at every port, at SS and FF.
+
+Sign-off keeps the worst path of each endpoint in its reports
+(``timing/func/<corner>/sta.tsv``). An output's path is always there, but an
+input's is missing where a register-to-register path to the same endpoint is
+worse, as for ``cur_valid`` of the tile. So each port is compared with
+sign-off where sign-off lists it and with the routed netlist's own worst
+path where it does not, and the routed netlist must agree with sign-off
+wherever both have the port. The check fails when a model and its
+reference differ by more than 5 ps. The bound is well under the margins that
+the specification keeps at every port, 8 ps of hold and 30 ps of setup
+uncertainty, and seven times the largest difference that the views showed on
+the previous block (0.67 ps), which comes from the output tables'
+interpolation between loads. Each fault that we found in the first models
+lay far outside it, at 10 to 100 ps. The
+bad input ``check_liberty_hold_arcs_short`` takes 10 ps from every hold arc
+of both models.
+
+On the previous block and its tile, with the constraints and configuration
+it was signed off with, the check gave the table below (ps, the worst slack
+of each group, and the largest difference of a port from its reference).
+It is ``make handoff-liberty``'s output, pasted here. The tile's ``cur_*``
+setup shows the missing sign-off paths: 168.2 ps listed against 69.9 ps on
+the routed netlist, which the model gives.
+
+=======  ===============  ======  =====  =====  ======  ========  ======  =====
+level    ports            corner  check  count  model   sign-off  routed  apart
+=======  ===============  ======  =====  =====  ======  ========  ======  =====
+ofw_top  ahb_* (in)       FF      hold   43     32.9    32.8      32.8    0.05
+ofw_top  ahb_* (in)       FF      setup  43     1762.8  1762.8    1762.8  0.05
+ofw_top  ahb_* (in)       SS      hold   43     56.8    56.8      56.8    0.01
+ofw_top  ahb_* (in)       SS      setup  43     1494.6  1494.6    1494.6  0.01
+ofw_top  ahb_* (out)      FF      hold   32     107.3   107.4     107.4   0.13
+ofw_top  ahb_* (out)      FF      setup  32     1686.7  1686.6    1686.6  0.15
+ofw_top  ahb_* (out)      SS      hold   32     199.4   199.6     199.6   0.36
+ofw_top  ahb_* (out)      SS      setup  32     1398.7  1398.7    1398.7  0.67
+ofw_top  pix_* (in)       FF      hold   66     -5.0    -5.1      -5.1    0.05
+ofw_top  pix_* (in)       FF      setup  66     221.7   221.7     221.7   0.04
+ofw_top  pix_* (in)       SS      hold   66     7.9     7.9       7.9     0.04
+ofw_top  pix_* (in)       SS      setup  66     54.3    54.3      54.3    0.01
+ofw_top  pix_ready (out)  FF      hold   1      141.0   141.1     141.1   0.04
+ofw_top  pix_ready (out)  FF      setup  1      259.4   259.4     259.4   0.04
+ofw_top  pix_ready (out)  SS      hold   1      255.2   255.2     255.2   0.01
+ofw_top  pix_ready (out)  SS      setup  1      105.2   105.2     105.2   0.00
+ofw_top  scan_* (in)      FF      hold   9      15.3    15.3      15.3    0.05
+ofw_top  scan_* (in)      FF      setup  9      268.7   268.7     268.7   0.05
+ofw_top  scan_* (in)      SS      hold   9      9.9     9.9       9.9     0.04
+ofw_top  scan_* (in)      SS      setup  9      127.0   127.0     127.0   0.01
+ofw_top  scan_* (out)     FF      hold   9      38.1    38.2      38.2    0.07
+ofw_top  scan_* (out)     FF      setup  9      543.6   543.7     543.7   0.12
+ofw_top  scan_* (out)     SS      hold   9      63.4    63.5      63.5    0.12
+ofw_top  scan_* (out)     SS      setup  9      453.4   453.4     453.4   0.18
+ofw_top  vec_* (out)      FF      hold   32     75.7    75.8      75.8    0.11
+ofw_top  vec_* (out)      FF      setup  32     469.9   470.1     470.1   0.16
+ofw_top  vec_* (out)      SS      hold   32     148.7   148.8     148.8   0.18
+ofw_top  vec_* (out)      SS      setup  32     301.9   301.8     301.8   0.21
+ofw_top  wake_* (out)     FF      hold   5      114.3   114.5     114.5   0.16
+ofw_top  wake_* (out)     FF      setup  5      460.1   460.1     460.1   0.13
+ofw_top  wake_* (out)     SS      hold   5      213.2   213.3     213.3   0.10
+ofw_top  wake_* (out)     SS      setup  5      294.0   293.9     293.9   0.09
+=======  ===============  ======  =====  =====  ======  ========  ======  =====
+
+========  ===============  ======  =====  =====  =====  ========  ======  =====
+level     ports            corner  check  count  model  sign-off  routed  apart
+========  ===============  ======  =====  =====  =====  ========  ======  =====
+ofw_tile  best_* (out)     FF      hold   20     81.7   81.7      81.7    0.25
+ofw_tile  best_* (out)     FF      setup  20     293.7  293.7     293.7   0.28
+ofw_tile  best_* (out)     SS      hold   20     168.0  168.0     168.0   0.22
+ofw_tile  best_* (out)     SS      setup  20     172.0  172.0     172.0   0.27
+ofw_tile  core_rst_n (in)  FF      hold   1      30.3   30.3      30.3    0.01
+ofw_tile  core_rst_n (in)  FF      setup  1      206.6  206.6     206.6   0.02
+ofw_tile  core_rst_n (in)  SS      hold   1      66.8   66.8      66.8    0.01
+ofw_tile  core_rst_n (in)  SS      setup  1      34.5   34.6      34.6    0.02
+ofw_tile  cur_* (in)       FF      hold   87     19.2   19.2      19.2    0.01
+ofw_tile  cur_* (in)       FF      setup  87     231.0  297.4     231.0   0.02
+ofw_tile  cur_* (in)       SS      hold   87     54.8   54.8      54.8    0.01
+ofw_tile  cur_* (in)       SS      setup  87     69.9   168.2     69.9    0.02
+ofw_tile  row_* (in)       FF      hold   216    28.2   28.2      28.2    0.01
+ofw_tile  row_* (in)       FF      setup  216    293.4  293.4     293.4   0.02
+ofw_tile  row_* (in)       SS      hold   216    75.8   75.8      75.8    0.01
+ofw_tile  row_* (in)       SS      setup  216    162.2  162.2     162.2   0.02
+ofw_tile  row_dy_ok (in)   FF      hold   1      22.7   22.7      22.7    0.00
+ofw_tile  row_dy_ok (in)   FF      setup  1      326.6  326.6     326.6   0.02
+ofw_tile  row_dy_ok (in)   SS      hold   1      59.4   59.4      59.4    0.01
+ofw_tile  row_dy_ok (in)   SS      setup  1      233.7  233.7     233.7   0.02
+ofw_tile  scan_* (in)      FF      hold   1      36.9   36.9      36.9    0.01
+ofw_tile  scan_* (in)      FF      setup  1      307.3  307.3     307.3   0.01
+ofw_tile  scan_* (in)      SS      hold   1      91.0   90.9      91.0    0.00
+ofw_tile  scan_* (in)      SS      setup  1      197.6  197.6     197.6   0.02
+ofw_tile  scan_* (out)     FF      hold   1      45.5   45.6      45.6    0.02
+ofw_tile  scan_* (out)     FF      setup  1      357.5  357.6     357.6   0.11
+ofw_tile  scan_* (out)     SS      hold   1      92.3   92.3      92.3    0.06
+ofw_tile  scan_* (out)     SS      setup  1      300.4  300.3     300.3   0.08
+========  ===============  ======  =====  =====  =====  ========  ======  =====
+
+Runs
+====
+
+``make handoff`` was run on the previous block (340.524 x 369.63 um) and
+the tile routed for it, with the database and report variables pointed at
+copies of them, and with the constraints and configuration they were signed
+off with. Every view was written, and the tile's nominal models equalled the
+views the block was built with. ``make handoff-liberty`` passed on both
+levels (largest difference 0.67 ps at the block, 0.28 ps at the tile) and
+failed on its bad input (10.0 ps at the hold arcs of both levels). ``make
+handoff-integration`` failed on that block's LEF, as it must, since its box
+is 8.6 um too low for the band to leave the quarter free. The same scripts
+on that LEF with the arm moved up to the final box height of 386.91 um
+passed, and each bad input failed. The GDS check passed on the block's GDS
+against that taller LEF and failed on its bad input. The hand-off SDC files
+were timed once on the routed tile (both modes) and block (functional mode)
+at SS (the block also at FF) and agreed with sign-off's port slacks to
+within 0.05 ps wherever sign-off lists the port. Nothing was run on the
+final databases, which are being rebuilt.

@@ -1,0 +1,313 @@
+==============================
+Nowcast-OFW integration notes
+==============================
+
+Nowcast-OFW is one hard macro, ``ofw_top``, in the shape of an L. The
+upper right quarter of its bounding box, the notch, is left to the sensor-hub
+microcontroller, and the wake and vector outputs leave the L on the notch's
+inner edge so that they meet the microcontroller there. Inside the L sit
+eight copies of the search tile ``ofw_tile``, the hub logic and nine SRAMs.
+The chip top places the block, puts the microcontroller in the notch, runs
+its power grid over both on M9 and times the block by its Liberty models.
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+each level with a ``MANIFEST`` that gives every file's source and SHA-256.
+How they are made is in the hand-off document (*Nowcast-OFW hand-off
+views*). The chip needs the block's files. The tile's serve flat timing and
+checks of the block's netlist, which instantiates ``ofw_tile``.
+
+The databases of the final run, with the outline below, are being rebuilt.
+Every figure marked [final] is a placeholder: the value beside it comes from
+the plan or from the previous routed block (340.524 x 369.63 um, the last
+sign-off run of both levels), and is replaced from the final run's views and
+reports.
+
+Placement
+=========
+
+The block is placed with its origin at the lower left corner of its
+bounding box, in orientation R0. Its LEF has no ``SYMMETRY``, so it must not
+be flipped or rotated: a mirrored block would put the notch on the wrong
+side.
+
+=====================  ==========================================  =======
+item                   place (um, block coordinates)               status
+=====================  ==========================================  =======
+bounding box           0 to 340.524 across, 0 to 386.91 up         [final]
+notch (the quarter)    x from 170.262, y from 193.455              [final]
+L's inside corner      (170.262, 193.41), the top of the hub band  [final]
+=====================  ==========================================  =======
+
+The bounding box is twice as tall as the band's top, rounded up to whole
+rows, so the notch leaves the quarter free with 0.045 um to spare above the
+band. The microcontroller may fill the quarter exactly.
+
+LEF can only give a macro a rectangular ``SIZE``, so the L is described by
+its obstructions. On M1 to M7 they are two rectangles, the band under the
+notch (full width, up to y = 193.41) and the arm beside it (x up to 170.262,
+full height). On M8 the block obstructs only its own supply straps, and M9
+holds only its supply pins. No pin, wire or obstruction of the
+block lies in the notch. A placer that judges a macro by its ``SIZE``
+rectangle sees the microcontroller overlapping the block, so the
+microcontroller is placed as a fixed macro by its coordinates, and the
+chip's own standard cells are kept out of the notch unless the chip's placer
+is told that it is free.
+
+The block needs no halo of its own. Its pins lie on its edges, 0.4 um deep,
+and its power grid stays inside the L. The chip's routes reach the pins from
+outside the L on M5 and M7.
+
+Layers over the block
+---------------------
+
+============  ==============================================================
+layer         use by the chip
+============  ==============================================================
+M1 to M7      none over the L
+M8            between the block's M8 supply straps, which are obstructed
+M9            the chip's supply grid, on the block's supply straps, and
+              signals between them
+============  ==============================================================
+
+The block's timing was signed off with nothing above M7 except its own M8
+and M9 grid. A chip signal routed over the block on M8 or M9 couples into
+the block's M7 wiring, so such wires should carry supplies only, or be timed
+with the coupling.
+
+The layout
+----------
+
+The block's GDS contains the tile's layout eight times (``make
+handoff-integration`` compares the tile cell inside it with the tile's own
+GDS) and the nine SRAM cells empty (see `SRAMs`_). Two of its layers are no
+mask layers of the PDK: 235/0, the die area, and 31/0, which holds the
+floorplan's placement blockages, one of them over the notch. The chip can
+drop both. The standard cells in the block's GDS carry every shape twice,
+because the tile's GDS and the platform's cells are merged into cells of the
+same name. The two copies coincide, so the masks are the same.
+
+Pins
+====
+
+Every signal pin is on M5 or M7 at the bottom edge or on the lower side of
+the notch, the top edge of the hub band to the right of the L's corner. The
+table below is generated from the hand-off LEF by
+``scripts/handoff_pin_table.tcl`` (``make handoff-pin-table``) and pasted
+here. It was generated from the previous block's LEF and is regenerated from
+the final one [final]. Positions are pin centres along the edge.
+
+=================  ====================  =========  ======  ======================================================
+edge               pins                  direction  layers  position
+=================  ====================  =========  ======  ======================================================
+bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 164.496 to 168.924, bits interleaved with other pins
+bottom             ``ahb_hwrite``        input      M7      x 165.136
+bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 165.18 to 169.116, bits interleaved with other pins
+bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.52 to 167.964, bits interleaved with other pins
+bottom             ``ahb_htrans[1:0]``   input      M5, M7  x 166.16 to 166.236, bit 0 first
+bottom             ``ahb_hready``        input      M5      x 168.06
+bottom             ``ahb_hreadyout``     output     M7      x 168.08
+bottom             ``ahb_hresp``         output     M5      x 168.156
+bottom             ``ahb_hsel``          input      M7      x 168.208
+bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 168.252 to 168.348, bit 0 first
+bottom             ``fab_clk``           input      M5      x 169.212
+bottom             ``fab_rst_n``         input      M7      x 169.232
+bottom             ``scan_in[8:0]``      input      M5, M7  x 169.308 to 169.884, bits interleaved with other pins
+bottom             ``scan_out[8:0]``     output     M5, M7  x 169.36 to 170.364, bits interleaved with other pins
+bottom             ``test_mode``         input      M5      x 169.404
+bottom             ``scan_en``           input      M7      x 169.488
+bottom             ``core_rst_n``        input      M7      x 170.384
+bottom             ``core_clk``          input      M5      x 170.46
+bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 173.968, bits interleaved with other pins
+bottom             ``pix_ready``         output     M5      x 174.012
+bottom             ``pix_sof``           input      M7      x 174.096
+bottom             ``pix_valid``         input      M5      x 174.108
+notch, lower side  ``wake_irq``          output     M5      x 171.276
+notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bit 0 first
+notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.536 to 172.812, bits interleaved with other pins
+notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 171.664 to 171.792, bit 0 first
+notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.852 to 173.328, bits interleaved with other pins
+notch, lower side  ``vec_valid``         output     M7      x 172.176
+notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 172.304 to 172.432, bit 0 first
+notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 172.524 to 172.688, bit 0 first
+notch, lower side  ``vec_moving``        output     M7      x 172.816
+=================  ====================  =========  ======  ======================================================
+
+The 177 bottom pins lie between x = 164.5 and 174.1 um, around the box's
+centre line, where the pixel stream, the fabric and the test controller
+reach the block. The 37 wake and vector pins lie within 3.1 um of the L's
+inside corner, at y = 193.41. A microcontroller that fills the quarter has its lower edge
+0.045 um above them, so its own pins for these signals face them there. A
+smaller microcontroller leaves a routing channel along that edge.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of
+vertical M9 straps, 1.6 um wide, which the chip's M9 grid overlaps on the
+same net. In the previous block the straps of each net stood 21.6 um apart
+(``VDD`` at x = 6.2 + 21.6k, ``VSS`` at x = 4.2 + 21.6k). The final grid has
+them at 10.8 um [final]. The chip's straps over the block must lie on the
+block's straps of the same net or clear of them.
+
+The figures below come from the sign-off command's ``power`` and ``ir``
+checks (``report.json``), with the activity of the testbench's sustained
+workload at TT (0.7 V). The block's figure includes the eight tiles, each
+counted with its own run's power, and the nine SRAMs at 3 mW each.
+
+========  ==============  ================  ==========  ======================  =======
+level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS  status
+========  ==============  ================  ==========  ======================  =======
+ofw_top   167.6 mW        239 mA            1.5%        1.97% / 2.00%           [final]
+ofw_tile  11.09 mW        15.8 mA           0.5%        0.23% / 0.23%           [final]
+========  ==============  ================  ==========  ======================  =======
+
+The two levels' drops add up to the block's 2% per rail, measured at its M9
+pins with ideal supplies there. On the previous block the top's own drop was
+over its share, and 2.23% with the tile's. The final grid is to bring it
+under 1.5%. The chip's grid and package drops come on top of these. The
+SRAM power is assumed, so the block's power and drop are estimates.
+
+Clocks
+======
+
+``core_clk`` (1.0 GHz) and ``fab_clk`` (250 MHz) are asynchronous to each
+other, and both run at 100 MHz in scan shift. Each enters on the bottom edge
+and is buffered inside the block, so the block adds an insertion delay
+between its clock pin and its registers. Every port budget counts from the
+mean arrival of the port's clock at the block's registers, as the
+specification's budgets do, so the chip's tree must clock the registers that
+exchange data with the block that much later than the block's clock pin.
+For the chip's clock tree the block's clock pins are therefore sinks with
+these delays:
+
+========  ========  ========  ========  ========================================  =======
+level     clock     SS        FF        reference register at SS                  status
+========  ========  ========  ========  ========================================  =======
+ofw_top   core_clk  563.9 ps  333.6 ps  ``u_vote/agree_dx[3]``                    [final]
+ofw_top   fab_clk   258.8 ps  141.8 ps  ``u_regfile/u_log/g_entry[7].entry[16]``  [final]
+ofw_tile  core_clk  251.7 ps  140.3 ps  ``g_lane[5].u_lane/difference[1][19]``    [final]
+========  ========  ========  ========  ========================================  =======
+
+The delay is the mean over the level's registers at that corner, with 5%
+OCV, measured from a clock pin driven by ``BUFx2_ASAP7_75t_R``. The budgets
+themselves count from the register nearest that mean (the reference
+register), whose early and late arrivals each SDC file gives as numbers. The
+port registers lie within 5% of the period of the mean, except
+``u_intake/low_half[0]``, 55 ps early in the previous block. The Liberty
+models carry the insertion in their arcs and, as ``min_clock_tree_path`` and
+``max_clock_tree_path``, the earliest and latest sink without OCV. A chip
+tree built to the latter would balance to the latest register, not to the
+mean.
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+released through a synchronizer in their own domain. Each must stay low for
+at least 20 ns while both clocks run, which is five fabric cycles and twenty
+core cycles. They may be released in either order, each through its own
+synchronizer. No port accepts a transfer while the logic behind
+it is in reset. ``pix_ready`` falls in the cycle that ``core_rst_n`` falls,
+and ``ahb_hreadyout`` is high while ``fab_rst_n`` is low. Their behaviour in
+detail is in the specification, *Clocks, resets and modes*.
+
+Scan
+====
+
+Scan is full. Every flip-flop but the reset synchronizers is a scan flop,
+and every clock gate takes ``test_mode`` on its test enable. In functional
+operation ``test_mode`` and ``scan_en`` must be low. To shift, both are high
+and both clocks run at 10 ns.
+
+=====  =========  ==============  ====================================  =======
+chain  clock      flops           ports                                 status
+=====  =========  ==============  ====================================  =======
+0-7    core_clk   3,178 to 3,179  ``scan_in[n]``, ``scan_out[n]``       [final]
+8      fab_clk    431             ``scan_in[8]``, ``scan_out[8]``       [final]
+=====  =========  ==============  ====================================  =======
+
+Core chain ``n`` passes through ``u_tile<n>``, and no chain mixes the two
+clocks. A full load takes 3,179 shift cycles, 31.8 us at 100 MHz. The
+lengths come from ``make scan-shift`` on the previous block, in which every
+chain shifted correctly.
+
+Port timing budgets
+===================
+
+The budgets are the specification's, taken outside the block from the mean
+clock arrival at its registers, with a ``BUFx2_ASAP7_75t_R`` driving each
+input and 10 fF on each output. The minimum of every budget is 0.
+
+==========================  ======  ========  ======  ======  ======================
+ports                       clock   func, in  out     shift   reason
+==========================  ======  ========  ======  ======  ======================
+``pix_*``                   core    500 ps    500 ps  same    ISP downscaler
+``ahb_*``                   fabric  1.8 ns    1.8 ns  same    fabric
+``wake_*``, ``vec_*``       core              350 ps  same    microcontroller
+``scan_in[7:0]``            core    100 ps            2.0 ns  tester
+``scan_out[7:0]``           core              500 ps  2.0 ns  tester
+``scan_in[8]``              fabric  1.8 ns            2.0 ns  tester
+``scan_out[8]``             fabric            1.8 ns  2.0 ns  tester
+==========================  ======  ========  ======  ======  ======================
+
+Each core chain starts in its tile, up to 350 um from the bottom edge, and
+ends in hub flops, so its input gets a nominal 100 ps in functional
+operation and its output the budget of the other core pins. The previous
+block, whose chains ran the other way, was timed with 500 ps and 100 ps
+there. The resets are bounded by 1.0 ns from their pins to the
+synchronizers, and every crossing between the clocks by one core period.
+
+Timing views
+============
+
+Each level has a Liberty model at SS and at FF, each with a twin for min
+analysis (``<level>_<corner>_min.lib``) that holds the earliest output
+arrivals. In OpenSTA, for example:
+
+.. code-block:: tcl
+
+   read_liberty ofw_top_slow.lib
+   read_liberty -min ofw_top_slow_min.lib
+
+The setup and hold arcs of the models already hold the block's own 5% OCV.
+The clock-to-output arcs are nominal, so the chip derates them with its
+own cells (``set_timing_derate -early 0.95 -late 1.05``). The arcs assume the
+budgets' driving cell on each input, and the chip's own driver delay into the
+pin's capacitance is added by the chip's timer. Read this way, the models
+give the sign-off slack at every port to within 1 ps (see the hand-off
+document, *Liberty check*).
+
+The SDC files, one for each mode and corner, time the block's netlist with
+its SPEF as sign-off does, and need nothing but those and the libraries. The netlist with supply connections
+(``<level>_powered.v``) is for LVS and power analysis. The SPEF is the one
+extraction that sign-off reads at every corner, because ASAP7 has a single
+set of RC rules.
+
+SRAMs
+=====
+
+The nine SRAMs are the platform's ``fakeram_256x128`` (16.72 x 84 um, pins on
+M4 on one side). The platform gives an abstract and a typical timing model,
+but no layout, so their cells in the block's GDS are empty. The chip must put
+real 256 x 128-bit single-port SRAMs of that footprint and pin placement in
+their place. Every figure that rests on the SRAM model is an estimate: the
+timing of paths to and from the SRAMs (their typical delays are derated by
+10% at SS and FF), the block's power, in which each SRAM counts as 3 mW, and
+the static drop, which takes the same 3 mW. No port path passes through an
+SRAM, so the models' port arcs do not rest on it.
+
+What was run
+============
+
+On the previous block and the tile as routed for it, ``make handoff`` with
+the database paths pointed at them wrote every view. ``make handoff-liberty``
+found the models in agreement with sign-off at every port to within 0.7 ps,
+and its bad input failed. The integration check failed on that block, as it
+should: its box of 369.63 um puts the quarter 8.6 um below the band's top,
+so the stand-in overlaps the band. On the same LEF with the arm moved up to
+the final box height, which stands in for the final outline, it passed, and
+each bad input failed.
+
+Not run: anything on the final databases, which are being rebuilt (every
+[final] figure), a chip-level placement, route, LVS or DRC, and timing of the
+models in a timer other than OpenSTA.
