@@ -90,9 +90,10 @@ scan_in         in   9      chain inputs, 0 to 7 core_clk, 8 fab_clk
 scan_out        out  9      chain outputs, 0 to 7 core_clk, 8 fab_clk
 ==============  ===  =====  ===================================================
 
-Core chain ``n`` runs through the hub's core registers and then through
-``u_tile<n>``. In functional mode test_mode and scan_en must be low, and
-scan_out is not defined by the RTL (the chains are added by the flow).
+Core chain ``n`` runs from ``scan_in[n]`` through ``u_tile<n>``, as the RTL
+connects it, and then through hub core registers to ``scan_out[n]``. In
+functional mode test_mode and scan_en must be low, and scan_out is not
+defined by the RTL (the chains are added by the flow).
 
 Pixel stream behaviour
 ======================

@@ -479,7 +479,10 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 every flip-flop but the reset synchronizers is a scan flip-flop, no chain mixes
 the two clocks, and every clock gate (``ICGx1_ASAP7_75t_R`` in
 ``ofw_clock_gate``) takes ``test_mode`` on its test enable. Each tile has one
-chain with its own ports, stitched into one of the top's chains.
+chain with its own ports, which heads one of the top's chains: ``scan_in[n]``
+reaches ``u_tile<n>`` as the RTL connects it, and the tile's ``scan_out``
+feeds a run of hub flops that ends at ``scan_out[n]``. Each scan port has a
+buffer beside it.
 
 Floorplan
 =========
