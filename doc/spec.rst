@@ -431,8 +431,12 @@ an asynchronous reset. Every clock gate's enable is ORed with its domain's
 reset, so registers behind a closed gate are still reset. The tile takes a
 registered copy of the internal core reset as its synchronous ``core_rst_n``.
 The RTL writes one copy for each tile, and synthesis merges the eight equal
-registers into one, which drives all eight tiles across the block. The net
-is buffered like any other and is timed at every corner.
+registers into one, which drives all eight tiles across the block. One
+register is enough, because the buffered net has room at every corner: on
+the routed block of ``runs/top_route_quarter.rst`` the tiles' ``core_rst_n``
+pins meet setup at SS with 159 ps to spare (u_tile6) and hold at FF with
+103 ps (u_tile5), read from the flow's final timing with the extracted
+parasitics.
 
 Each reset must stay low for at least 20 ns while both clocks run. That is five
 fabric cycles, enough for the other domain's synchronizer to see the internal

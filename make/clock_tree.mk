@@ -4,7 +4,7 @@
 # Inputs by make variable, so that a snapshot can stand in. The targets have
 # no prerequisites and never start the flow: the check fails on a missing file.
 CLOCK_TREE_WORK ?= build/clock_tree
-CLOCK_TREE_RESULTS ?= $(TOP_RESULTS)
+CLOCK_TREE_RESULTS ?= $(TOP_FINAL)
 CLOCK_TREE_ODB ?= $(CLOCK_TREE_RESULTS)/6_final.odb
 CLOCK_TREE_SPEF ?= $(CLOCK_TREE_RESULTS)/6_final.spef
 CLOCK_TREE_SDC ?= constraints/ofw_top_func.sdc

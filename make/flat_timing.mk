@@ -2,8 +2,8 @@
 
 FLAT_WORK = build/flat_timing
 FLAT_RUN ?= $(FLAT_WORK)/final
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 FLAT_SESSIONS ?= func_slow func_fast shift_slow shift_fast

@@ -3,7 +3,7 @@
 # Databases and reports by make variable, so that copies can stand in
 HANDOFF_WORK ?= build/handoff
 HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
 HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
 HANDOFF_TILE_SIGNOFF ?= build/signoff/ofw_tile
 HANDOFF_TOP_SIGNOFF ?= build/signoff/ofw_top

@@ -5,8 +5,8 @@ SCAN_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
 SCAN_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
 SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-bad
 

@@ -3,7 +3,7 @@
 
 SLVT_WORK = build/slvt
 SLVT_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
-SLVT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SLVT_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 SLVT_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: slvt-share slvt-share-tile slvt-share-hub slvt-share-bad

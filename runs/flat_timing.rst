@@ -65,10 +65,43 @@ check fails on three hold paths that are not crossings:
    flat_timing: FAIL func fast: worst hold slack -10.9 ps from pix_data[17] to u_intake/beat_data[17]$_DFF_P_/D
    flat_timing: FAIL shift fast: worst hold slack -4.0 ps from u_intake/high_half[10]$_DFF_P_/QN to u_sram7/u_mem/wd_in[74]
 
-The first two are the input hold miss that sign-off also reports at FF
-(-5.1 ps there). Here the port's clock reference is the mean arrival over
-the tiles' registers too, so it reads worse. The third lies at an SRAM
-input in shift mode, whose clock gates are open.
+The first two are the input hold miss that sign-off also reports at FF:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.005067 ns, pix_data[17] to u_intake/beat_data[17]
+
+The two tools read the same path 5.8 ps apart. The cells, wires and
+parasitics of the path are the same in both; what differs is where the
+input's budget starts. The SDC counts the pixel inputs' delays from the
+clock pin of the register whose arrival lies nearest the mean arrival of
+the registers it finds (``at_mean_arrival``, ``-reference_pin``). Sign-off
+times the tiles as Liberty views and finds the hub's registers only; flat
+timing finds the tiles' registers as well, which changes the mean and so
+the reference pin, and the input data then starts earlier against the same
+capture clock. We did not trace the two reference pins one against the
+other. The third lies at an SRAM input in shift mode, whose clock gates are
+open.
+
+Quarter-notch run
+=================
+
+``make flat-timing`` on the routed top of ``top_route_quarter.rst`` before
+its ECO (``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` on that run's
+``6_final``) and the same routed tile: ``flat_timing: PASS, func and shift
+at SS and FF``. The worst setup is +21.9 ps at SS and the worst hold +1.6 ps
+at FF, the figure that sign-off gives on its own for the block at FF. The
+hub-to-tile paths keep at least +103.9 ps of setup and +8.3 ps of hold, and
+the tile-to-hub paths +497.8 ps and +6.1 ps.
+
+=====  ======  =====  ====  ==============  =============  ==============  =============  ===============================  ===========
+mode   corner  setup  hold  hub-tile setup  hub-tile hold  tile-hub setup  tile-hub hold  clock crossings (paths / slack)  unannotated
+=====  ======  =====  ====  ==============  =============  ==============  =============  ===============================  ===========
+func   slow    21.9   3.2   103.9           146.9          497.8           35.4           276 / 674.9                      0
+func   fast    205.4  1.6   409.3           8.3            677.5           6.1            276 / 834.7                      0
+shift  slow    674.9  35.4  9103.9          146.9          9497.8          35.4           276 / 674.9                      0
+shift  fast    834.7  1.6   9409.3          8.3            9677.5          6.1            276 / 834.7                      0
+=====  ======  =====  ====  ==============  =============  ==============  =============  ===============================  ===========
 
 =====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
 mode   corner  setup  hold   hub-tile setup  hub-tile hold  tile-hub setup  tile-hub hold  clock crossings (paths / slack)  unannotated

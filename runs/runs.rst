@@ -29,4 +29,11 @@ top dx20, channel 27 um      ofw_top    final        +35.8   0         -4.4     
 top dx20, channel 27 um      ofw_top    sign-off     +54.3   0         -5.1       0         0      65,558   top_route_dx20.rst
 top ECO, stopped             ofw_top    ECO route    n/a     n/a       n/a        n/a       689    n/a      top_route_dx20.rst
 flat timing, routed          both       final        +39.6   0         -15.1      n/a       n/a    n/a      flat_timing.rst
+top tree trials, old place   ofw_top    tree         -0.0    -0.0      +5.9       n/a       n/a    n/a      top_clock_tree.rst
+top dx20, quarter notch      ofw_top    placement    n/a     n/a       not run    not run   n/a    64,318   top_route_quarter.rst
+top dx20, quarter notch      ofw_top    tree         +18.8   0         +16.1      n/a       n/a    n/a      top_route_quarter.rst
+top dx20, quarter notch      ofw_top    global rte   +15.4   0         +19.3      0         n/a    n/a      top_route_quarter.rst
+top dx20, quarter notch      ofw_top    final        +8.9    0         -5.2       0         0      n/a      top_route_quarter.rst
+top dx20, quarter notch      ofw_top    sign-off     +27.6   0         +1.6       0         0      5,807    top_route_quarter.rst
+flat timing, quarter notch   both       final        +21.9   0         +1.6       n/a       n/a    n/a      flat_timing.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

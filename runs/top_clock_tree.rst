@@ -59,6 +59,30 @@ end could only reach late branches and were clocked up to 230 ps after the
 registers, and their write data then needed hold buffers. Moving groups onto
 the nets that feed the leaves, never onto a leaf itself, and the worst
 groups first, brought the late address registers back to the mean. The
-last trial is the flow as committed. Splitting a slow leaf in two was tried
-as well and dropped: the new half hung on the leaf's long input wire and
-came out later still.
+last trial is close to the flow as committed, which moves groups more than
+20 ps from the mean (35 in the trial), lets a branch take four of them, and
+splits a leaf of registers that is still slow after two upsizes. An earlier
+split that also cut inner tree nodes moved whole subtrees and was dropped.
+
+On the new placement
+====================
+
+The tree stage of ``top_route_quarter.rst``:
+
+=====================================  ==================  ======  ========
+                                       hub registers, SS   setup   hold
+                                                           at SS   at FF
+=====================================  ==================  ======  ========
+tolerance 35 ps, three per branch      588..730 ps         +12.1   +19.6
+tolerance 20 ps, four per branch,      588..755 ps         +18.8   +16.1
+slow leaves split
+=====================================  ==================  ======  ========
+
+The second is the committed flow. Hold repair bought 3,661 buffers in the
+tree stage and 545 more after global routing, 4,206 in all, against the
+target of 2,000. Of the chains the tree stage added, 1,719 end on a scan
+input, and 611 on a NAND gate in u_ref_window, whose window registers shift
+from one clock gate's group into another's: the staging, position and
+store groups lie 15 to 50 ps apart, and every shift between two of them is
+a short path. Stitched by location, the chains had needed 9,013 buffers on
+scan inputs alone.

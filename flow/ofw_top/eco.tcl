@@ -1,14 +1,21 @@
-# ECO on the routed top: clock edges and input hold found by sign-off
+# ECO on the routed top: long clock feeds, clock leaves with slow edges and
+# the hold left after routing, with the changed cells legalized and their
+# nets routed again until the router reports no violation. Timing reads the
+# routed SPEF; a net that changed has no parasitics until it is extracted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] free_test_inputs.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# Only new and resized cells may move.
+# Only new, moved and resized cells may move.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -17,83 +24,344 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
-set touched {}
+set changed {}
 
-# SRAM clock feed
-# u_sram7 and u_sram8 take their clock buffers' inputs from a branch some
-# 200 um away, with a 445 ps edge at SS. A buffer beside them drives both.
-set feed_loads {}
-set x 0
-set y 0
-foreach name {clkbuf_sram_7 clkbuf_sram_8} {
-  set inst [$block findInst $name]
-  lappend feed_loads $name/A
-  lassign [[$inst findITerm A] getAvgXY] found pin_x pin_y
-  set x [expr {$x + $pin_x / 2.0}]
-  set y [expr {$y + $pin_y / 2.0}]
-  lappend touched [[$inst findITerm A] getNet]
-}
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $feed_loads \
-  -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y) - 3000}]]] \
-  -buffer_name clkbuf_sram_feed_78 -net_name clknet_sram_feed_78
-
-# Clock leaves with slow edges
-# A leaf whose register pins see more than 60 ps at SS gets the next
-# larger buffer, which keeps them within 60 ps at TT.
-set bigger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-            BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set resized {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 60} {
-    continue
-  }
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $resized [$inst getName]] || ![dict exists $bigger $master]} {
-    continue
-  }
-  set target [$db findMaster [dict get $bigger $master]]
-  $inst swapMaster $target
-  dict set resized [$inst getName] [dict get $bigger $master]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend touched [$iterm getNet]
+proc eco_on_macro {block x y} {
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+          && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+        return 1
+      }
     }
   }
+  return 0
 }
-utl::info FLW 981 "[dict size $resized] clock buffers resized"
 
-# input hold from the pixel port
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-set added [expr {[llength [$block getInsts]] - $before}]
-utl::info FLW 982 "$added hold buffers"
-
-# legalize the new and resized cells, whose nets are all routed again
-dict for {name master} $resized {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
+# Long clock feeds
+# A clock buffer's load more than 40 um away that sees more than 55 ps at the
+# slow corner gets a repeater halfway along the feed, up the channel first
+# and then across. In the upper arm one leaf fed three tile clock pins and a
+# tile's buffer about 88 um away each, whose edges read 225 to 252 ps once
+# routed. Loads whose halfway points fall within 15 um of each other share a
+# repeater.
+set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
+set feeds [dict create]
+set feed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set span_x [expr {$x - $driver_x}]
+    set span_y [expr {$y - $driver_y}]
+    set length [expr {abs($span_x) + abs($span_y)}]
+    if {$length <= 40 * $dbu} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= 55.0} {
+      continue
+    }
+    # halfway, or nearer the driver where halfway lies on a macro
+    for {set along [expr {$length / 2.0}]} {$along > 0} {set along [expr {$along - 2 * $dbu}]} {
+      if {$along <= abs($span_y)} {
+        set mid_x $driver_x
+        set mid_y [expr {$driver_y + ($span_y < 0 ? -$along : $along)}]
+      } else {
+        set mid_x [expr {$driver_x + ($span_x < 0 ? -1 : 1) * ($along - abs($span_y))}]
+        set mid_y $y
       }
+      if {![eco_on_macro $block $mid_x $mid_y]} {
+        break
+      }
+    }
+    set key [list [$net getId] [expr {round($mid_x / (15.0 * $dbu))}] [expr {round($mid_y / (15.0 * $dbu))}]]
+    dict set feed_nets [$net getId] $net
+    dict lappend feeds $key [list $iterm $mid_x $mid_y]
+  }
+}
+set index 0
+dict for {key loads} $feeds {
+  set net [dict get $feed_nets [lindex $key 0]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set buffer [odb::dbInst_create $block $repeater clkbuf_eco_feed_$index]
+  set feed [odb::dbNet_create $block clknet_eco_feed_$index]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  $buffer setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 980 "clkbuf_eco_feed_$index on [$net getName] feeds [llength $loads] far loads"
+  incr index
+}
+
+# Clock leaves with slow edges
+# A leaf whose registers see more than 55 ps at the slow corner moves to
+# their centre when it stands more than 20 um away from it (a dummy load of
+# the tree kept one 75 um from its registers), and otherwise goes up a size.
+set bigger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+            BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55.0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves [[$driver getInst] getName] $driver
+  }
+}
+dict for {name driver} $leaves {
+  set inst [$driver getInst]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  if {abs($centre_x - $inst_x) + abs($centre_y - $inst_y) > 20 * $dbu} {
+    $inst setLocation $centre_x $centre_y
+    utl::info FLW 981 [format "%s moved to (%.1f, %.1f) um, beside its %d registers" \
+      $name [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $count]
+  } elseif {[dict exists $bigger [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster [dict get $bigger [[$inst getMaster] getName]]]
+    utl::info FLW 981 "$name resized to [[$inst getMaster] getName]"
+  } else {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+}
+
+# Port registers
+# Sign-off holds the registers on port paths within 5% of the period (50 ps)
+# of their mean.
+proc eco_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return root
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
+proc eco_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set sources {}
+foreach clock [all_clocks] {
+  foreach object [get_property $clock sources] {
+    lappend sources [get_full_name $object]
+  }
+}
+# functional data ports: the test inputs are free here, and the resets are
+# timed without the clock's latency
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $sources && ![regexp {^(scan_|test_mode|.*_rst_n)} $name]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_cells [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {![sta::is_clock $pin] && [get_property $pin direction] eq "input"
+      && [regexp {^(D|SI)$} [get_property $pin lib_pin_name]] } {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+set port_pins {}
+set sum 0.0
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"
+      || ![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend port_pins $iterm
+  set sum [expr {$sum + [eco_arrival $iterm]}]
+}
+set port_mean [expr {$sum / [llength $port_pins]}]
+utl::info FLW 987 [format "%d port registers, mean core_clk arrival %.1f ps" [llength $port_pins] $port_mean]
+
+# Off registers of one gate and one 20 um square get a leaf of their own,
+# fed from the branch of that gate whose arrival, with the new buffer (about
+# 20 ps) and its wire, comes nearest the mean.
+set groups [dict create]
+foreach iterm $port_pins {
+  set off [expr {[eco_arrival $iterm] - $port_mean}]
+  if {abs($off) <= 35.0} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set key [list [eco_gate [$iterm getNet]] [expr {int($x / (20 * $dbu))}] [expr {int($y / (20 * $dbu))}]]
+  dict lappend groups $key $iterm
+}
+set branches [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend branches [eco_gate $net] $net
+}
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+set clock_moves {}
+set index 0
+dict for {key pins} $groups {
+  set gate [lindex $key 0]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set best ""
+  set best_error ""
+  foreach net [expr {[dict exists $branches $gate] ? [dict get $branches $gate] : {}}] {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > 100.0} {
+      continue
+    }
+    set estimate [expr {[eco_arrival $driver] + 20.0 + 0.25 * $distance}]
+    set error [expr {abs($estimate - $port_mean)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq "" || $best_error > 25.0} {
+    utl::warn FLW 985 [format "%d port registers near (%.0f, %.0f) um keep their leaf: no branch of their gate within reach" \
+      [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_eco_port_$index]
+  set leaf [odb::dbNet_create $block clknet_eco_port_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $pins {
+    lappend clock_moves [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 986 [format "clkbuf_eco_port_%d takes %d port registers to about %+.0f ps of their mean of %.0f ps" \
+    $index [llength $pins] [expr {$best_estimate - $port_mean}] $port_mean]
+  incr index
+}
+
+# data slews left after routing
+# The resizer swaps locked cells in place, so every cell whose master changes
+# is freed for legalization afterwards.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10
+
+# hold left after routing
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+utl::info FLW 982 "[expr {[llength [$block getInsts]] - $before}] hold buffers"
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 988 "$resized cells resized by repair"
+
+# Legalize what changed, with the flow's padding; every net on a cell that
+# is not locked is routed again.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+set touched {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
     }
   }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set touched [lsort -unique [lsearch -all -inline -not -exact $touched NULL]]
+lappend touched {*}$clock_moves
+set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -101,10 +369,16 @@ foreach net $touched {
 }
 utl::info FLW 983 "[llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 984 "the ECO's routing ends with $violations violations"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -125,25 +125,31 @@ top-check-floorplan-bad: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/settings.tcl
 	done
 
 # the same checks on the final layout
-top-check-final: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/settings.tcl
-	CHECK_LEVEL=top CHECK_STAGE=final CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_DEF=$(TOP_RESULTS)/6_final.def CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
+top-check-final: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/settings.tcl
+	CHECK_LEVEL=top CHECK_STAGE=final CHECK_ODB=$(TOP_FINAL)/6_final.odb CHECK_DEF=$(TOP_FINAL)/6_final.def CHECK_SETTINGS=$(TOP_WORK)/settings.tcl \
 	$(TOP_OPENROAD) scripts/check_floorplan.tcl
-	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(TOP_OPENROAD) scripts/check_placed.tcl
+	CHECK_ODB=$(TOP_FINAL)/6_final.odb $(TOP_OPENROAD) scripts/check_placed.tcl
 
 # ECO on the routed top, in a variant of its own that starts from the final
-# database, its SDC and SPEF, and ends with the flow's report and GDS
+# database, its SDC and SPEF, and ends with the flow's report and GDS. Its
+# result is the database that is signed off and handed off.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/eco
+TOP_FINAL = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds flow/ofw_top/eco.tcl
+$(TOP_STAMPS)/eco: FORCE
+	@$(call update_stamp,flow/ofw_top/eco.tcl)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/ofw_top/eco
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
 		cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$(echo $$file | sed 's/6_final/6_eco_start/'); \
 	done
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
+	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $@
 
@@ -154,6 +160,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # picture of the routed top
 top-image: $(TOP_WORK)/ofw_top_final.png
 
-$(TOP_WORK)/ofw_top_final.png: $(TOP_RESULTS)/6_final.gds flow/ofw_top/image.tcl
-	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+# The picture is drawn 600 pixels wide and kept at 450 and 48 colours.
+$(TOP_WORK)/ofw_top_final.png: $(TOP_FINAL)/6_final.gds flow/ofw_top/image.tcl
+	TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_IMAGE=$(TOP_WORK)/ofw_top_final_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui flow/ofw_top/image.tcl < /dev/null
+	convert $(TOP_WORK)/ofw_top_final_full.png -resize 450x -colors 48 PNG8:$@
