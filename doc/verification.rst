@@ -373,8 +373,8 @@ longer than the chain, and its output is sampled before each rising edge. The
 bench then searches for the smallest delay and polarity at which every later
 sample equals the stream, over at least 64 samples. A chain passes when that
 delay equals its flop count and the polarity its inversion. For example, chain
-0 of the top holds 977 hub flops and the tile's 2,201, so its first bit must
-come out after exactly 3,178 shifts and not inverted. The flops start unknown,
+0 of the top holds the tile's 2,201 flops and then 979 hub flops, so its
+first bit must come out after exactly 3,180 shifts and not inverted. The flops start unknown,
 so nothing matches before the whole chain has been flushed.
 
 .. list-table::
@@ -394,15 +394,15 @@ so nothing matches before the whole chain has been flushed.
      - 1
      - pass
    * - ``ofw_top``
-     - 0
+     - 0, 2, 7
      - core_clk
-     - 3,178 (977 hub, 2,201 tile)
+     - 3,180, 3,178, 3,176 (979, 977, 975 hub, 2,201 tile)
      - 0
      - pass
    * - ``ofw_top``
-     - 1 to 7
+     - 1, 3 to 6
      - core_clk
-     - 3,179 each (978 hub, 2,201 tile)
+     - 3,179, 3,181, 3,179, 3,185, 3,173 (2,201 tile)
      - 1
      - pass
    * - ``ofw_top``
@@ -420,10 +420,10 @@ so nothing matches before the whole chain has been flushed.
 
 The tile row comes from ``make scan-shift-tile`` on the routed tile
 (``6_final.v`` and ``6_final.odb`` at NUM_DX 20), the top rows from
-``make scan-shift-top`` on the routed top (the flow of commit 77c5cc6) with that
-tile inside. The top's run shifts 3,435 bits a chain and took about 40
-minutes on one thread. The placed trial top, before its clock tree, gave the
-same rows.
+``make scan-shift-top`` on the routed block of ``runs/top_route_quarter.rst``
+(flow of commit 5b4b7f9), whose chains run from each scan input through its
+tile first, with that tile inside. The top's run shifts about 3,440 bits a
+chain and takes about 40 minutes on one thread.
 
 A netlist named under ``build/scan_shift/netlists/`` is written from
 ``SCAN_TOP_ODB`` with ``write_verilog``, without taps and fillers. By default

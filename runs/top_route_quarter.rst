@@ -96,3 +96,26 @@ whose master changes are now freed for legalization, the placement is
 checked before routing, and the routed database is written before the
 fill. That routing itself converged: 2,323 violations after the first
 pass, 748, 727 and then none.
+
+The first complete ECO run routed clean and its sign-off (``--only
+timing,clocks,electrical``) read worse than the database it started from:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.017167 ns (at least 0), pix_data[12] to u_intake/beat_data[12]$_DFF_P_/D; 17 of 20058 endpoints miss
+   OPEN  electrical   slew/func/SS: 33 pins over; worst u_reduce/result_sad[105]$_DFF_P_/D 0.4553 ns (at most 0.32), hold15565/Y 0.4524 ns
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.074126 ns (at most 0.05), u_intake/beat_data[19]$_DFF_P_/CLK at 0.6387, mean 0.5645; 86 of 129 port registers over
+   OPEN  clocks       slew/func/TT: 63.814 ps (at most 60), u_frame_store/sram_address[45]$_DFF_P_/CLK; 4 of 8258 pins over
+
+The long feeds were cured (the tile clock pins read 45 to 50 ps at SS), but
+two faults of the script showed. Sign-off's port window is around the mean
+of all the hub's registers (0.5645 ns here), and the script had aimed the
+port registers at their own mean, 28 ps later, so it moved them the wrong
+way. And the nets it made had no parasitics while it repaired, so its hold
+buffers went in blind and some drove long wires. The script now aims at the
+hub's mean and gives its new nets the placement's estimate with the SPEF
+read back for the rest.
+
+The block's database for sign-off and hand-off stays the routed one before
+the ECO (``TOP_FINAL`` in ``flow/ofw_top/ofw_top.mk``), whose three misses
+are listed in ``signoff/pending``.

@@ -1,7 +1,7 @@
 # ECO on the routed top: long clock feeds, clock leaves with slow edges and
 # the hold left after routing, with the changed cells legalized and their
 # nets routed again until the router reports no violation. Timing reads the
-# routed SPEF; a net that changed has no parasitics until it is extracted.
+# routed SPEF, and the nets the ECO makes get the placement's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -222,23 +222,29 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
 foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
   dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
+# The window is around the mean of all the hub's registers, not of the port
+# registers alone: the first run aimed at the latter and left 86 of 129 over.
 set port_pins {}
 set sum 0.0
+set count 0
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"
-      || ![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
-  lappend port_pins $iterm
   set sum [expr {$sum + [eco_arrival $iterm]}]
+  incr count
+  if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend port_pins $iterm
+  }
 }
-set port_mean [expr {$sum / [llength $port_pins]}]
-utl::info FLW 987 [format "%d port registers, mean core_clk arrival %.1f ps" [llength $port_pins] $port_mean]
+set port_mean [expr {$sum / $count}]
+utl::info FLW 987 [format "%d port registers, mean core_clk arrival of %d hub registers %.1f ps" \
+  [llength $port_pins] $count $port_mean]
 
 # Off registers of one gate and one 20 um square get a leaf of their own,
 # fed from the branch of that gate whose arrival, with the new buffer (about
@@ -310,9 +316,16 @@ dict for {key pins} $groups {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 986 [format "clkbuf_eco_port_%d takes %d port registers to about %+.0f ps of their mean of %.0f ps" \
+  utl::info FLW 986 [format "clkbuf_eco_port_%d takes %d port registers to about %+.0f ps of the mean of %.0f ps" \
     $index [llength $pins] [expr {$best_estimate - $port_mean}] $port_mean]
   incr index
+}
+
+# The nets made above have no parasitics. They get the placement's estimate,
+# and every net that the SPEF names takes its extracted values back.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }
 
 # data slews left after routing

@@ -4,6 +4,11 @@ TOP_WORK = build/ofw_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofw_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
+
+# The database that is signed off and handed off: the routed one. The ECO
+# stage's first result read worse at sign-off (runs/top_route_quarter.rst).
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/eco
+TOP_FINAL = $(TOP_RESULTS)
 TOP_VIEWS = $(TILE_VIEWS)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS) \
@@ -131,11 +136,7 @@ top-check-final: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/settings.tcl
 	CHECK_ODB=$(TOP_FINAL)/6_final.odb $(TOP_OPENROAD) scripts/check_placed.tcl
 
 # ECO on the routed top, in a variant of its own that starts from the final
-# database, its SDC and SPEF, and ends with the flow's report and GDS. Its
-# result is the database that is signed off and handed off.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/eco
-TOP_FINAL = $(TOP_ECO_RESULTS)
-
+# database, its SDC and SPEF, and ends with the flow's report and GDS
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
