@@ -206,54 +206,54 @@ wherever both have the port. The check fails when a model and its
 reference differ by more than 5 ps. The bound is well under the margins that
 the specification keeps at every port, 8 ps of hold and 30 ps of setup
 uncertainty, and seven times the largest difference that the views showed on
-the previous block (0.67 ps), which comes from the output tables'
+the block before this one (0.67 ps), which comes from the output tables'
 interpolation between loads. Each fault that we found in the first models
 lay far outside it, at 10 to 100 ps. The
 bad input ``check_liberty_hold_arcs_short`` takes 10 ps from every hold arc
 of both models.
 
-On the previous block and its tile, with the constraints and configuration
-it was signed off with, the check gave the table below (ps, the worst slack
-of each group, and the largest difference of a port from its reference).
-It is ``make handoff-liberty``'s output, pasted here. The tile's ``cur_*``
-setup shows the missing sign-off paths: 168.2 ps listed against 69.9 ps on
-the routed netlist, which the model gives.
+On the routed block of ``runs/top_route_quarter.rst`` and its tile, the
+check gave the tables below (ps, the worst slack of each group, and the
+largest difference of a port from its reference). They are ``make
+handoff-liberty``'s output, pasted here. Where sign-off's list lacks a
+port's worst path, the routed netlist's figure stands beside it, as for the
+tile's ``cur_*`` setup.
 
 =======  ===============  ======  =====  =====  ======  ========  ======  =====
 level    ports            corner  check  count  model   sign-off  routed  apart
 =======  ===============  ======  =====  =====  ======  ========  ======  =====
-ofw_top  ahb_* (in)       FF      hold   43     32.9    32.8      32.8    0.05
-ofw_top  ahb_* (in)       FF      setup  43     1762.8  1762.8    1762.8  0.05
-ofw_top  ahb_* (in)       SS      hold   43     56.8    56.8      56.8    0.01
-ofw_top  ahb_* (in)       SS      setup  43     1494.6  1494.6    1494.6  0.01
-ofw_top  ahb_* (out)      FF      hold   32     107.3   107.4     107.4   0.13
-ofw_top  ahb_* (out)      FF      setup  32     1686.7  1686.6    1686.6  0.15
-ofw_top  ahb_* (out)      SS      hold   32     199.4   199.6     199.6   0.36
-ofw_top  ahb_* (out)      SS      setup  32     1398.7  1398.7    1398.7  0.67
-ofw_top  pix_* (in)       FF      hold   66     -5.0    -5.1      -5.1    0.05
-ofw_top  pix_* (in)       FF      setup  66     221.7   221.7     221.7   0.04
-ofw_top  pix_* (in)       SS      hold   66     7.9     7.9       7.9     0.04
-ofw_top  pix_* (in)       SS      setup  66     54.3    54.3      54.3    0.01
-ofw_top  pix_ready (out)  FF      hold   1      141.0   141.1     141.1   0.04
-ofw_top  pix_ready (out)  FF      setup  1      259.4   259.4     259.4   0.04
-ofw_top  pix_ready (out)  SS      hold   1      255.2   255.2     255.2   0.01
-ofw_top  pix_ready (out)  SS      setup  1      105.2   105.2     105.2   0.00
-ofw_top  scan_* (in)      FF      hold   9      15.3    15.3      15.3    0.05
-ofw_top  scan_* (in)      FF      setup  9      268.7   268.7     268.7   0.05
-ofw_top  scan_* (in)      SS      hold   9      9.9     9.9       9.9     0.04
-ofw_top  scan_* (in)      SS      setup  9      127.0   127.0     127.0   0.01
-ofw_top  scan_* (out)     FF      hold   9      38.1    38.2      38.2    0.07
-ofw_top  scan_* (out)     FF      setup  9      543.6   543.7     543.7   0.12
-ofw_top  scan_* (out)     SS      hold   9      63.4    63.5      63.5    0.12
-ofw_top  scan_* (out)     SS      setup  9      453.4   453.4     453.4   0.18
-ofw_top  vec_* (out)      FF      hold   32     75.7    75.8      75.8    0.11
-ofw_top  vec_* (out)      FF      setup  32     469.9   470.1     470.1   0.16
-ofw_top  vec_* (out)      SS      hold   32     148.7   148.8     148.8   0.18
-ofw_top  vec_* (out)      SS      setup  32     301.9   301.8     301.8   0.21
-ofw_top  wake_* (out)     FF      hold   5      114.3   114.5     114.5   0.16
-ofw_top  wake_* (out)     FF      setup  5      460.1   460.1     460.1   0.13
-ofw_top  wake_* (out)     SS      hold   5      213.2   213.3     213.3   0.10
-ofw_top  wake_* (out)     SS      setup  5      294.0   293.9     293.9   0.09
+ofw_top  ahb_* (in)       FF      hold   43     28.0    28.0      28.0    0.04
+ofw_top  ahb_* (in)       FF      setup  43     1745.6  1745.7    1745.7  0.02
+ofw_top  ahb_* (in)       SS      hold   43     59.9    59.9      59.9    0.03
+ofw_top  ahb_* (in)       SS      setup  43     1454.3  1454.2    1454.2  0.04
+ofw_top  ahb_* (out)      FF      hold   32     118.9   118.9     118.9   0.05
+ofw_top  ahb_* (out)      FF      setup  32     1689.6  1689.6    1689.6  0.10
+ofw_top  ahb_* (out)      SS      hold   32     219.3   219.3     219.3   0.25
+ofw_top  ahb_* (out)      SS      setup  32     1422.6  1422.6    1422.6  0.49
+ofw_top  pix_* (in)       FF      hold   66     6.7     6.7       6.7     0.05
+ofw_top  pix_* (in)       FF      setup  66     219.3   219.3     219.3   0.02
+ofw_top  pix_* (in)       SS      hold   66     13.8    13.8      13.8    0.02
+ofw_top  pix_* (in)       SS      setup  66     55.6    55.6      55.6    0.01
+ofw_top  pix_ready (out)  FF      hold   1      179.7   179.7     179.8   0.05
+ofw_top  pix_ready (out)  FF      setup  1      216.4   216.5     216.5   0.01
+ofw_top  pix_ready (out)  SS      hold   1      311.1   311.1     311.1   0.01
+ofw_top  pix_ready (out)  SS      setup  1      27.6    27.6      27.6    0.01
+ofw_top  scan_* (in)      FF      hold   9      34.9    34.9      34.9    0.05
+ofw_top  scan_* (in)      FF      setup  9      550.0   550.0     550.0   0.02
+ofw_top  scan_* (in)      SS      hold   9      63.6    63.6      63.6    0.02
+ofw_top  scan_* (in)      SS      setup  9      285.5   285.5     285.5   0.04
+ofw_top  scan_* (out)     FF      hold   9      110.8   110.8     110.8   0.13
+ofw_top  scan_* (out)     FF      setup  9      241.1   241.2     241.2   0.06
+ofw_top  scan_* (out)     SS      hold   9      211.9   212.0     212.0   0.38
+ofw_top  scan_* (out)     SS      setup  9      90.5    90.4      90.4    0.46
+ofw_top  vec_* (out)      FF      hold   32     97.7    97.8      97.8    0.13
+ofw_top  vec_* (out)      FF      setup  32     422.9   422.9     422.9   0.10
+ofw_top  vec_* (out)      SS      hold   32     188.2   188.2     188.2   0.10
+ofw_top  vec_* (out)      SS      setup  32     232.0   231.9     231.9   0.13
+ofw_top  wake_* (out)     FF      hold   5      134.0   134.1     134.1   0.08
+ofw_top  wake_* (out)     FF      setup  5      434.0   433.9     433.9   0.07
+ofw_top  wake_* (out)     SS      hold   5      252.9   253.0     253.0   0.11
+ofw_top  wake_* (out)     SS      setup  5      251.5   251.4     251.4   0.06
 =======  ===============  ======  =====  =====  ======  ========  ======  =====
 
 ========  ===============  ======  =====  =====  =====  ========  ======  =====
@@ -292,19 +292,14 @@ ofw_tile  scan_* (out)     SS      setup  1      300.4  300.3     300.3   0.08
 Runs
 ====
 
-``make handoff`` was run on the previous block (340.524 x 369.63 um) and
-the tile routed for it, with the database and report variables pointed at
-copies of them, and with the constraints and configuration they were signed
-off with. Every view was written, and the tile's nominal models equalled the
-views the block was built with. ``make handoff-liberty`` passed on both
-levels (largest difference 0.67 ps at the block, 0.28 ps at the tile) and
-failed on its bad input (10.0 ps at the hold arcs of both levels). ``make
-handoff-integration`` failed on that block's LEF, as it must, since its box
-is 8.6 um too low for the band to leave the quarter free. The same scripts
-on that LEF with the arm moved up to the final box height of 386.91 um
-passed, and each bad input failed. The GDS check passed on the block's GDS
-against that taller LEF and failed on its bad input. The hand-off SDC files
-were timed once on the routed tile (both modes) and block (functional mode)
-at SS (the block also at FF) and agreed with sign-off's port slacks to
-within 0.05 ps wherever sign-off lists the port. Nothing was run on the
-final databases, which are being rebuilt.
+``make handoff`` and ``make handoff-check`` were run on the routed block of
+``runs/top_route_quarter.rst`` (340.524 x 386.91 um) and its tile, after
+their sign-off runs. Every view was written, and the tile's nominal models
+equalled the views the block was built with. ``make handoff-liberty``
+passed on both levels (largest difference 0.49 ps at the block, 0.28 ps at
+the tile) and failed on its bad input (10.05 ps and 10.01 ps). ``make
+handoff-integration`` passed on the block's LEF and GDS, and each of its
+bad inputs failed. On the block before this one, the hand-off SDC files
+were timed on the routed tile (both modes) and block (functional mode) and
+agreed with sign-off's port slacks to within 0.05 ps wherever sign-off
+lists the port; that was not repeated here.

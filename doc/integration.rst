@@ -16,11 +16,10 @@ How they are made is in the hand-off document (*Nowcast-OFW hand-off
 views*). The chip needs the block's files. The tile's serve flat timing and
 checks of the block's netlist, which instantiates ``ofw_tile``.
 
-The databases of the final run, with the outline below, are being rebuilt.
-Every figure marked [final] is a placeholder: the value beside it comes from
-the plan or from the previous routed block (340.524 x 369.63 um, the last
-sign-off run of both levels), and is replaced from the final run's views and
-reports.
+The figures come from the routed block of ``runs/top_route_quarter.rst``
+and its sign-off run, which is SIGNOFF OPEN: three items are not met (data
+slew at SS, the port registers' clock skew and the clock slew at TT), and
+the README lists them.
 
 Placement
 =========
@@ -30,13 +29,13 @@ bounding box, in orientation R0. Its LEF has no ``SYMMETRY``, so it must not
 be flipped or rotated: a mirrored block would put the notch on the wrong
 side.
 
-=====================  ==========================================  =======
-item                   place (um, block coordinates)               status
-=====================  ==========================================  =======
-bounding box           0 to 340.524 across, 0 to 386.91 up         [final]
-notch (the quarter)    x from 170.262, y from 193.455              [final]
-L's inside corner      (170.262, 193.41), the top of the hub band  [final]
-=====================  ==========================================  =======
+=====================  ==========================================
+item                   place (um, block coordinates)
+=====================  ==========================================
+bounding box           0 to 340.524 across, 0 to 386.91 up
+notch (the quarter)    x from 170.262, y from 193.455
+L's inside corner      (170.262, 193.41), the top of the hub band
+=====================  ==========================================
 
 The bounding box is twice as tall as the band's top, rounded up to whole
 rows, so the notch leaves the quarter free with 0.045 um to spare above the
@@ -93,22 +92,22 @@ Every signal pin is on M5 or M7 at the bottom edge or on the lower side of
 the notch, the top edge of the hub band to the right of the L's corner. The
 table below is generated from the hand-off LEF by
 ``scripts/handoff_pin_table.tcl`` (``make handoff-pin-table``) and pasted
-here. It was generated from the previous block's LEF and is regenerated from
-the final one [final]. Positions are pin centres along the edge.
+here, from the LEF of the routed block (``runs/top_route_quarter.rst``).
+Positions are pin centres along the edge.
 
 =================  ====================  =========  ======  ======================================================
 edge               pins                  direction  layers  position
 =================  ====================  =========  ======  ======================================================
-bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 164.496 to 168.924, bits interleaved with other pins
-bottom             ``ahb_hwrite``        input      M7      x 165.136
-bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 165.18 to 169.116, bits interleaved with other pins
-bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.52 to 167.964, bits interleaved with other pins
-bottom             ``ahb_htrans[1:0]``   input      M5, M7  x 166.16 to 166.236, bit 0 first
-bottom             ``ahb_hready``        input      M5      x 168.06
-bottom             ``ahb_hreadyout``     output     M7      x 168.08
-bottom             ``ahb_hresp``         output     M5      x 168.156
-bottom             ``ahb_hsel``          input      M7      x 168.208
-bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 168.252 to 168.348, bit 0 first
+bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 164.496 to 168.54, bits interleaved with other pins
+bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.008 to 169.116, bits interleaved with other pins
+bottom             ``ahb_hready``        input      M7      x 165.52
+bottom             ``ahb_hreadyout``     output     M5      x 165.564
+bottom             ``ahb_hresp``         output     M7      x 165.648
+bottom             ``ahb_hsel``          input      M5      x 165.66
+bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 165.756 to 165.852, bit 0 first
+bottom             ``ahb_htrans[1:0]``   input      M5, M7  x 165.904 to 165.948, bit 0 first
+bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 166.032 to 167.696, bits interleaved with other pins
+bottom             ``ahb_hwrite``        input      M5      x 167.772
 bottom             ``fab_clk``           input      M5      x 169.212
 bottom             ``fab_rst_n``         input      M7      x 169.232
 bottom             ``scan_in[8:0]``      input      M5, M7  x 169.308 to 169.884, bits interleaved with other pins
@@ -117,19 +116,19 @@ bottom             ``test_mode``         input      M5      x 169.404
 bottom             ``scan_en``           input      M7      x 169.488
 bottom             ``core_rst_n``        input      M7      x 170.384
 bottom             ``core_clk``          input      M5      x 170.46
-bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 173.968, bits interleaved with other pins
-bottom             ``pix_ready``         output     M5      x 174.012
-bottom             ``pix_sof``           input      M7      x 174.096
-bottom             ``pix_valid``         input      M5      x 174.108
+bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 174.108, bits interleaved with other pins
+bottom             ``pix_ready``         output     M5      x 171.9
+bottom             ``pix_sof``           input      M7      x 171.92
+bottom             ``pix_valid``         input      M5      x 171.996
 notch, lower side  ``wake_irq``          output     M5      x 171.276
-notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bit 0 first
-notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.536 to 172.812, bits interleaved with other pins
-notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 171.664 to 171.792, bit 0 first
-notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.852 to 173.328, bits interleaved with other pins
-notch, lower side  ``vec_valid``         output     M7      x 172.176
-notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 172.304 to 172.432, bit 0 first
-notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 172.524 to 172.688, bit 0 first
+notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bits interleaved with other pins
+notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 171.536 to 172.428, bits interleaved with other pins
+notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 171.564 to 171.756, bit 0 first
+notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.792 to 172.62, bit 0 first
+notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.852 to 173.292, bits interleaved with other pins
+notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 172.688 to 172.812, bit 0 first
 notch, lower side  ``vec_moving``        output     M7      x 172.816
+notch, lower side  ``vec_valid``         output     M7      x 173.328
 =================  ====================  =========  ======  ======================================================
 
 The 177 bottom pins lie between x = 164.5 and 174.1 um, around the box's
@@ -144,28 +143,29 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of
 vertical M9 straps, 1.6 um wide, which the chip's M9 grid overlaps on the
-same net. In the previous block the straps of each net stood 21.6 um apart
-(``VDD`` at x = 6.2 + 21.6k, ``VSS`` at x = 4.2 + 21.6k). The final grid has
-them at 10.8 um [final]. The chip's straps over the block must lie on the
-block's straps of the same net or clear of them.
+same net. The straps of each net stand 10.8 um apart, 31 of each (``VDD``
+with left edges at x = 6.2 + 10.8k, ``VSS`` at x = 4.2 + 10.8k), and those
+right of the L's corner stop at y = 192.41. The chip's straps over the block
+must lie on the block's straps of the same net or clear of them.
 
 The figures below come from the sign-off command's ``power`` and ``ir``
 checks (``report.json``), with the activity of the testbench's sustained
 workload at TT (0.7 V). The block's figure includes the eight tiles, each
 counted with its own run's power, and the nine SRAMs at 3 mW each.
 
-========  ==============  ================  ==========  ======================  =======
-level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS  status
-========  ==============  ================  ==========  ======================  =======
-ofw_top   167.6 mW        239 mA            1.5%        1.97% / 2.00%           [final]
-ofw_tile  11.09 mW        15.8 mA           0.5%        0.23% / 0.23%           [final]
-========  ==============  ================  ==========  ======================  =======
+========  ==============  ================  ==========  ======================
+level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS
+========  ==============  ================  ==========  ======================
+ofw_top   167.5 mW        239 mA            1.5%        1.08% / 1.06%
+ofw_tile  11.09 mW        15.8 mA           0.5%        0.23% / 0.23%
+========  ==============  ================  ==========  ======================
 
 The two levels' drops add up to the block's 2% per rail, measured at its M9
-pins with ideal supplies there. On the previous block the top's own drop was
-over its share, and 2.23% with the tile's. The final grid is to bring it
-under 1.5%. The chip's grid and package drops come on top of these. The
-SRAM power is assumed, so the block's power and drop are estimates.
+pins with ideal supplies there. The top's own drop is 1.08% against its
+share of 1.5%, with M5 at 5.4 um and M8 and M9 at 10.8 um
+(``runs/ofw_top_ir.rst``). The chip's grid and package drops come on top of
+these. The SRAM power is assumed, so the block's power and drop are
+estimates.
 
 Clocks
 ======
@@ -180,20 +180,22 @@ exchange data with the block that much later than the block's clock pin.
 For the chip's clock tree the block's clock pins are therefore sinks with
 these delays:
 
-========  ========  ========  ========  ========================================  =======
-level     clock     SS        FF        reference register at SS                  status
-========  ========  ========  ========  ========================================  =======
-ofw_top   core_clk  563.9 ps  333.6 ps  ``u_vote/agree_dx[3]``                    [final]
-ofw_top   fab_clk   258.8 ps  141.8 ps  ``u_regfile/u_log/g_entry[7].entry[16]``  [final]
-ofw_tile  core_clk  251.7 ps  140.3 ps  ``g_lane[5].u_lane/difference[1][19]``    [final]
-========  ========  ========  ========  ========================================  =======
+========  ========  ========  ========  ===============================================
+level     clock     SS        FF        reference register at SS
+========  ========  ========  ========  ===============================================
+ofw_top   core_clk  554.0 ps  329.8 ps  ``u_intake/beat_data[7]``
+ofw_top   fab_clk   266.0 ps  146.3 ps  ``u_regfile/u_log/read_pointer[1]``
+ofw_tile  core_clk  251.7 ps  140.3 ps  ``g_lane[5].u_lane/difference[1][19]``
+========  ========  ========  ========  ===============================================
 
 The delay is the mean over the level's registers at that corner, with 5%
 OCV, measured from a clock pin driven by ``BUFx2_ASAP7_75t_R``. The budgets
 themselves count from the register nearest that mean (the reference
-register), whose early and late arrivals each SDC file gives as numbers. The
-port registers lie within 5% of the period of the mean, except
-``u_intake/low_half[0]``, 55 ps early in the previous block. The Liberty
+register), whose early and late arrivals each SDC file gives as numbers.
+Sign-off wants the port registers within 5% of the period of the mean, and
+51 of the 129 are not (96.7 ps the worst at SS, ``u_vote/vec_sad[11]``), so
+the chip should not count on the budgets at the vector outputs and the
+pixel inputs to better than 100 ps until that is closed. The Liberty
 models carry the insertion in their arcs and, as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and latest sink without OCV. A chip
 tree built to the latter would balance to the latest register, not to the
@@ -219,16 +221,16 @@ and every clock gate takes ``test_mode`` on its test enable. In functional
 operation ``test_mode`` and ``scan_en`` must be low. To shift, both are high
 and both clocks run at 10 ns.
 
-=====  =========  ==============  ====================================  =======
-chain  clock      flops           ports                                 status
-=====  =========  ==============  ====================================  =======
-0-7    core_clk   3,178 to 3,179  ``scan_in[n]``, ``scan_out[n]``       [final]
-8      fab_clk    431             ``scan_in[8]``, ``scan_out[8]``       [final]
-=====  =========  ==============  ====================================  =======
+=====  =========  ==============  ====================================
+chain  clock      flops           ports
+=====  =========  ==============  ====================================
+0-7    core_clk   3,173 to 3,185  ``scan_in[n]``, ``scan_out[n]``
+8      fab_clk    431             ``scan_in[8]``, ``scan_out[8]``
+=====  =========  ==============  ====================================
 
 Core chain ``n`` passes through ``u_tile<n>``, and no chain mixes the two
-clocks. A full load takes 3,179 shift cycles, 31.8 us at 100 MHz. The
-lengths come from ``make scan-shift`` on the previous block, in which every
+clocks. A full load takes 3,185 shift cycles, 31.9 us at 100 MHz. The
+lengths come from ``make scan-shift`` on the routed block, in which every
 chain shifted correctly.
 
 Port timing budgets
@@ -299,15 +301,15 @@ SRAM, so the models' port arcs do not rest on it.
 What was run
 ============
 
-On the previous block and the tile as routed for it, ``make handoff`` with
-the database paths pointed at them wrote every view. ``make handoff-liberty``
-found the models in agreement with sign-off at every port to within 0.7 ps,
-and its bad input failed. The integration check failed on that block, as it
-should: its box of 369.63 um puts the quarter 8.6 um below the band's top,
-so the stand-in overlaps the band. On the same LEF with the arm moved up to
-the final box height, which stands in for the final outline, it passed, and
-each bad input failed.
+``make handoff`` and ``make handoff-check`` on the routed block and tile
+wrote every view. ``make handoff-liberty`` found the models in agreement
+with sign-off at every port to within 0.49 ps at the block and 0.28 ps at
+the tile (788 and 1,308 port checks), and its bad input failed. The
+integration check passed: the stand-in of 170.262 x 193.455 um sits in the
+upper right quarter of the 340.524 x 386.91 um box, 0.045 um above the
+band, with 177 bottom and 37 notch pins on their edges, and the GDS holds
+no mask shape in the quarter. Each bad input failed.
 
-Not run: anything on the final databases, which are being rebuilt (every
-[final] figure), a chip-level placement, route, LVS or DRC, and timing of the
-models in a timer other than OpenSTA.
+Not run: a chip-level placement, route, LVS or DRC, the ECO stage's result
+(not the hand-off database), and timing of the models in a timer other than
+OpenSTA.
