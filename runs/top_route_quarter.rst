@@ -118,4 +118,11 @@ read back for the rest.
 
 The block's database for sign-off and hand-off stays the routed one before
 the ECO (``TOP_FINAL`` in ``flow/ofw_top/ofw_top.mk``), whose three misses
-are listed in ``signoff/pending``.
+are listed in ``signoff/pending``. With that list, ``signoff run
+signoff/ofw_top.toml --record`` on it ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ofw_top (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote its figures into ``runs/signoff.csv``.
