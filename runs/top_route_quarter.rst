@@ -116,6 +116,25 @@ buffers went in blind and some drove long wires. The script now aims at the
 hub's mean and gives its new nets the placement's estimate with the SPEF
 read back for the rest.
 
+The second complete run, with both faults fixed, routed clean again (2,334
+violations after the first pass, then 762, 737 and none) and read, with
+``--only timing,clocks,electrical``:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.003507 ns (at least 0), u_intake/high_half[55]$_DFF_P_/QN to u_sram5/u_mem/wd_in[119]; 6 of 20058 endpoints miss
+   OPEN  electrical   slew/func/SS: 23 pins over; worst u_reduce/result_sad[105]$_DFF_P_/D 0.4553 ns (at most 0.32), hold15581/Y 0.4524 ns
+   FAIL  clocks       pending/port_skew/*: nothing fails under the pending row ofw_top:clocks:port_skew/*: remove the row
+   FAIL  clocks       pending/slew/*: nothing fails under the pending row ofw_top:clocks:slew/*: remove the row
+
+So the clock items are closed on that database: every port register lies
+within 50 ps of the mean and every register clock pin within 60 ps at TT
+(the flow's final report reads 55.4 ps at SS). What is left is a hold miss
+of 3.5 ps at six SRAM write-data inputs and 23 slews at SS, the worst at
+hold buffers that the ECO put on long wires while the new nets had only
+estimated parasitics. Those need a further round of the same script on its
+own result, and its DRC, LVS and the rest of sign-off were not run.
+
 The block's database for sign-off and hand-off stays the routed one before
 the ECO (``TOP_FINAL`` in ``flow/ofw_top/ofw_top.mk``), whose three misses
 are listed in ``signoff/pending``. With that list, ``signoff run
