@@ -36,6 +36,6 @@ top dx20, quarter notch      ofw_top    global rte   +15.4   0         +19.3    
 top dx20, quarter notch      ofw_top    final        +8.9    0         -5.2       0         0      n/a      top_route_quarter.rst
 top dx20, quarter notch      ofw_top    sign-off     +27.6   0         +1.6       0         0      5,807    top_route_quarter.rst
 flat timing, quarter notch   both       final        +21.9   0         +1.6       n/a       n/a    n/a      flat_timing.rst
-top ECO, first run           ofw_top    sign-off     +48.6   0         -19.0      n/a       0      n/a      top_route_quarter.rst
+top ECO, first run           ofw_top    sign-off     +48.6   0         -17.2      n/a       0      n/a      top_route_quarter.rst
 top ECO, second run          ofw_top    sign-off     +17.5   0         -3.5       n/a       0      n/a      top_route_quarter.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
