@@ -57,7 +57,8 @@ $(TOP_STAMPS)/cts: FORCE
 $(TOP_STAMPS)/route: FORCE
 	@$(call update_stamp,$(TOP_ROUTE_INPUTS))
 
-$(TOP_STAMPS)/final: FORCE
+# The routed tile's GDS is hashed too, so it must exist first.
+$(TOP_STAMPS)/final: $(TILE_RESULTS)/6_final.gds FORCE
 	@$(call update_stamp,$(TOP_FINAL_INPUTS))
 
 # The top follows the digest of the routed tile's views, so that a tile run
