@@ -14,11 +14,11 @@ First round
 ====  ===============================================  ========  ===============================================  ==============================
 id    failing case                                     severity  fix                                              covered by
 ====  ===============================================  ========  ===============================================  ==============================
-R1    The first plan sent the read data of eight       high      Bank and slot selection sits beside the SRAMs,   global route of ofw_top and
-      SRAMs, the write word, the addresses and the               so only three selected words (384 bits) cross    its congestion map (runs/)
-      buses to u_tile2 and u_tile3 across the                    the row. The u_tile2 and u_tile3 buses run in
-      leftmost SRAM, about 1,725 wires against 984               the lower hub channel. At 19 um that channel
-      usable M6 tracks.                                          overflowed M6 beneath u_sram2 to u_sram4 in
+R1    The first plan sent the read data of eight       high      Bank and slot selection sits beside the SRAMs,   global routes of ofw_top in
+      SRAMs, the write word, the addresses and the               so only three selected words (384 bits) cross    runs/top_placement_dx20.rst
+      buses to u_tile2 and u_tile3 across the                    the row. The u_tile2 and u_tile3 buses run in    (M6 over the SRAM row) and
+      leftmost SRAM, about 1,725 wires against 984               the lower hub channel. At 19 um that channel     runs/top_trial_channel_and_tree.rst
+      usable M6 tracks.                                          overflowed M6 beneath u_sram2 to u_sram4 in      (27 um channel)
                                                                  the top's second global route, so it is now
                                                                  27 um, with no overflow.
 R2    After a core reset the first complete frame      high      A reference-valid flag, cleared by a core reset  core_reset, edges
@@ -51,8 +51,11 @@ R10   The platform's SRAM model ORs each write into    medium    The project's o
       the old word, so from the fourth frame a slot              for every simulation.
       held the OR of two frames.
 R11   The first window and launch registers came to    medium    The window shifts one row a step, so the launch  first synthesis, cells by
-      about 10,000 cells, so the hub was near 30,000             registers are its own first rows. The hub is     module (runs/)
-      cells against 19,000.                                      recounted from its register inventory.
+      about 10,000 cells, so the hub was near 30,000             registers are its own first rows. The hub is     module, in
+      cells against 19,000.                                      recounted from its register inventory. The       runs/top_placement_dx20.rst
+                                                                 first synthesis still gave 30,303 cells, most
+                                                                 of them the window's 5,219 flops with their
+                                                                 output inverters, within the planned 38,000.
 ====  ===============================================  ========  ===============================================  ==============================
 
 Second round
@@ -82,5 +85,7 @@ One case of the second round did not hold. It said that the top's static
 drop check sees no current for the eight tiles, because their timing models
 carry no power. The sign-off command takes a hardened block's power from the
 block's own sign-off run and adds it to each instance, so the tiles are
-loaded at the top without a separate figure. This is checked at the top's
-first full sign-off run.
+loaded at the top without a separate figure. The block's sign-off run of
+``runs/top_route_quarter.rst`` shows this: its drop analysis gives each of
+u_tile0 to u_tile7 11.09 mW, the tile's own ``power_mw`` in
+``runs/signoff.csv``.

@@ -196,10 +196,11 @@ Resets at the AHB port
 While fab_rst_n is low the fabric must keep ahb_htrans at IDLE and
 ahb_hready high, as an AHB-Lite interconnect does in reset, and
 ahb_hreadyout is then high from the first fab_clk edge. A transfer in its
-data phase when fab_rst_n falls is abandoned with the rest of the fabric. A transfer whose address phase is taken before the
-internal fabric reset has released is held in its data phase, with
-ahb_hreadyout low, until the internal reset has released, and is then
-performed with the registers at their reset values.
+data phase when fab_rst_n falls is abandoned with the rest of the fabric. A
+transfer whose address phase is taken before the internal fabric reset has
+released is held in its data phase, with ahb_hreadyout low, until the
+internal reset has released, and is then performed with the registers at
+their reset values.
 
 Requests that meet
 ==================

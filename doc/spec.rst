@@ -41,10 +41,11 @@ candidate offset ``(dx, dy)`` has
    SAD(dx, dy) = sum over i, j in 0..7 of | cur(8bx+i, 8by+j) - ref(8bx+i+dx, 8by+j+dy) |
 
 with ``dx`` from ``-NUM_DX/2`` to ``NUM_DX/2 - 1`` and ``dy`` from -4 to +3.
-NUM_DX is the design's sizing parameter, even and between 12 and 20. It was
-set to 20 after the first synthesis, which brings the tile nearest its
-estimate of 27,000 cells, so ``dx`` runs from -10 to +9. The SAD is exact and
-needs 14 bits, since 64 x 255 = 16,320.
+NUM_DX is the design's sizing parameter, even and between 12 and 20. We set
+it to 20 after the first synthesis, where the tile came to 25,485 cells, the
+nearest of the three sizes to its estimate of 27,000
+(``runs/tile_synthesis_trials.rst``). ``dx`` therefore runs from -10 to +9.
+The SAD is exact and needs 14 bits, since 64 x 255 = 16,320.
 
 A candidate whose reference block reaches outside the frame is excluded: it
 must satisfy ``0 <= 8bx+dx``, ``8bx+dx+7 <= 127``, ``0 <= 8by+dy`` and
@@ -191,7 +192,7 @@ steps of one cycle. At step ``r`` (0 to 7) of block ``(bx, by)`` the hub
 broadcasts current row ``8by+r``, pixels ``8bx`` to ``8bx+7``, and sends tile
 ``n`` (``n`` = 0 to 7, ``dy = n - 4``) reference row ``8by+r+n-4``, pixels
 ``8bx - NUM_DX/2`` to ``8bx + NUM_DX/2 + 6``. That row segment is
-``NUM_DX + 7`` pixels (184 bits at NUM_DX = 16). Each tile adds one row SAD to
+``NUM_DX + 7`` pixels, 216 bits at NUM_DX = 20. Each tile adds one row SAD to
 each of its NUM_DX accumulators per step.
 
 Reference window
@@ -207,8 +208,9 @@ copy has gathered during the block before.
 
 Each block needs 15 reference rows, ``8by-4`` to ``8by+10``. The segment of a
 row moves right by eight pixels from one block to the next, so the row keeps
-its older pixels and only its newest 128-bit word, ``(8bx + NUM_DX/2 + 6) / 16``,
-is read again. Every block therefore reads 15 words:
+its older pixels and only its newest 128-bit word,
+``(8bx + NUM_DX/2 + 6) / 16``, is read again. Every block therefore reads 15
+words:
 
 * rows ``8by+4`` to ``8by+10`` just in time, one a step at steps 1 to 7
   (position 7),
@@ -254,7 +256,11 @@ interval between consecutive frames' last vectors is 1,699 cycles. At a full
 rate stream the intake needs 1,536 cycles a frame, less than the search, so the
 search paces the stream in steady state. The rotation adds three cycles, so
 consecutive frames' last launches are 1,547 cycles apart (1,643 at NUM_DX =
-20). The workload measures the interval between last vectors.
+20). The workload measures the interval between last vectors instead. It read
+1,644 cycles at NUM_DX = 20 in the sign-off runs of both levels
+(``bench_frame_cycles`` in ``runs/signoff.csv``) and 1,548 at NUM_DX = 12
+(``make bench-dx BENCH_DX=12``, see *Nowcast-OFW verification*, section
+Other values of NUM_DX).
 
 Frame edges
 -----------
@@ -338,7 +344,8 @@ The vote stage keeps a vector buffer of three block rows (``by % 3``). Block
 ``(15, by+1)`` arrives both ``(14, by)`` and ``(15, by)`` are voted. The
 blocks of row 11 are voted after the frame's last block, one a cycle. Votes
 therefore come out in raster order, and 18 blocks of a frame (row 11,
-``(14, 10)`` and ``(15, 10)``) are voted after the next frame's search has started.
+``(14, 10)`` and ``(15, 10)``) are voted after the next frame's search has
+started.
 
 ``vec_valid`` pulses once per voted block with the block position, offset,
 SAD and moving flag. There are exactly 192 pulses for every searched frame, in
@@ -369,9 +376,10 @@ write of WAKE_CLEAR therefore sends a clear that carries the log's RECEIVED
 count at the time it is sent (one fabric cycle after the write, or after the
 clear before it), and the core clears only if that count equals the number of
 records it has produced since the last fabric reset. Every record counted in
-RECEIVED is already in the log, so software can have seen it. Otherwise the clear is ignored, and the newer records wait in
-the log. A firing in the same cycle as a clear's arrival wins. Software clears
-first and then drains the log. If it finds a record, it clears again.
+RECEIVED is already in the log, so software can have seen it. Otherwise the
+clear is ignored, and the newer records wait in the log. A firing in the same
+cycle as a clear's arrival wins. Software clears first and then drains the
+log. If it finds a record, it clears again.
 
 Event records cross to the fabric side under a four-phase handshake into an
 eight-entry log. A record that arrives while the log is full is dropped and
@@ -496,7 +504,8 @@ cross a tile only north or south. The hub is therefore a band the full width
 of the block, with every tile straight above or below it.
 
 The tile outline comes from its synthesized area at NUM_DX = 20 (2,845 um2)
-at 52%: a core of 73.98 um square in a die of 76.14 um. The floorplan script
+at 52%, which gives a core of 73.98 um square in a die of 76.14 um
+(``runs/tile_placement_dx20.rst``). The floorplan script
 derives every place below from the tile's LEF. Tile pitches are the tile plus
 the 12 um channel, rounded down to the grid of sites and M5 tracks (0.432 um)
 across and of rows (0.27 um) upward, so no channel exceeds 12 um. That gives
@@ -531,12 +540,14 @@ are free, and only M6 runs east and west: 84 um / 0.064 um = 1,312 tracks, 984
 usable at the platform's 0.25 adjustment. Bank and slot selection is therefore
 done beside the SRAMs, and only the selected words (two reference words and one
 current word, 384 bits, 39% of those tracks) cross the row. The buses to
-u_tile2 and u_tile3 run east in the lower hub channel, which is 27 um tall
-because at 19 um the nets that come down from the SRAM row and those running
-east to the tiles overflowed M6 beneath u_sram2 to u_sram4. Wake and vector pins
+u_tile2 and u_tile3 run east in the lower hub channel. The channel is 27 um
+tall because at 19 um the nets that come down from the SRAM row and those
+running east to the tiles overflowed M6 beneath u_sram2 to u_sram4 (362
+overflows, ``runs/top_trial_channel_and_tree.rst``). Wake and vector pins
 leave on the notch's inner edge, at the L's inside corner. Pixel, AHB, clock,
-reset and test pins enter on the bottom edge near x = 190. Channels between
-tiles are 12 um.
+reset and test pins enter on the bottom edge in the channel between u_tile1
+and u_tile2 (x 164.5 to 174.1 um as placed), from which their wires climb to
+the band. Channels between tiles are 12 um.
 
 Tiles route M1 to M6 with pins on M5, the top routes M1 to M7, and M8 and M9
 carry only power. The static drop of 2% per rail is shared as 0.5% inside the
@@ -562,8 +573,9 @@ Clocking
 The core clock enters at the bottom centre and runs up a trunk into the band.
 Each tile's clock pin is a sink whose insertion delay comes from the tile's
 timing view, and the hub's registers are balanced to it, because every
-crossing has one cycle. With the tile's own insertion of about 240 ps at SS,
-the tile clock pins are reached about 250 ps ahead of the hub's registers.
+crossing has one cycle. With the tile's own insertion of about 240 ps at SS
+(``runs/tile_route_dx20.rst``), the tile clock pins are reached about 250 ps
+ahead of the hub's registers.
 
 The tree builder makes two trees from the clock pin. The macro tree reaches
 the tile clock pins and the hub's 99 top-level clock gates, each gate
@@ -572,15 +584,16 @@ hub's ungated registers. Left as built, the two trees put the hub's
 registers between 591 and 812 ps at SS. The latest were the SRAM address
 registers beside the SRAM row's right end, which the register tree reached
 over a 150 um wire. Hold repair then bought 10,676 buffers, most of them on
-scan inputs between registers on different leaves.
+scan inputs between registers on different leaves
+(``runs/top_clock_tree.rst``).
 
 The flow therefore works on the built tree in four steps
 (``flow/ofw_top/cts_repair.tcl`` and ``cts_balance.tcl``):
 
 #. Each clock gate and each register-tree leaf whose registers sit more than
-   35 ps from the hub's mean arrival is moved, worst first, to the branch
+   20 ps from the hub's mean arrival is moved, worst first, to the branch
    within 250 um whose arrival brings them nearest to the mean. A branch
-   takes at most three such groups, and a feed longer than 60 um gets a
+   takes at most four such groups, and a feed longer than 60 um gets a
    repeater every 60 um.
 #. The SRAM clock pins are taken off before the tree is built. Each SRAM gets
    a buffer of its own beside its clock pin, fed in the same way from the
@@ -589,9 +602,33 @@ The flow therefore works on the built tree in four steps
    hold on its inputs, which the hold repair pays.
 #. A tile clock pin reached with an edge slower than 60 ps gets a buffer of
    its own, and a clock buffer whose loads see more than 55 ps at SS goes up
-   a size, twice at most.
+   a size, twice at most. A leaf that is still too slow is split.
 #. The scan chains are stitched again by clock leaf, so that a chain steps
    from one leaf to another only between groups of flops.
+
+With these steps the tree stage of the routed block bought 3,661 hold
+buffers, and the repair after global routing 545 more, 4,206 in all against
+a target of 2,000. The tree as built had needed 10,676 in the tree stage of
+the previous placement (``runs/top_clock_tree.rst``).
+
+The routed tree is trimmed once more by the ECO stage
+(``flow/ofw_top/eco.tcl``), from what the routed parasitics show:
+
+#. The tree's first buffer after the clock pin becomes a BUFx5. The pin's
+   wire climbs the 76 um pin channel, which has no rows, and the smaller
+   input keeps its edge at about 64 ps at SS with the port's BUFx2 driver.
+#. A clock load more than 40 um from its buffer, with an edge slower than
+   55 ps at SS, gets a repeater every 60 um or less along its feed.
+#. A leaf whose registers see more than 55 ps moves to their centre when it
+   stands more than 20 um away, and otherwise goes up a size.
+#. A tile or SRAM clocked more than 50 ps ahead of the hub's mean gets delay
+   buffers, about 15 ps each, in front of its own clock buffer.
+#. Port registers more than 35 ps from the hub's mean get a leaf of their
+   own, fed from the branch of their gate whose arrival comes nearest the
+   mean.
+
+Hold is then repaired with a margin of 15 ps, and slew behind the new hold
+buffers, before the changed cells are legalized and their nets routed again.
 
 The targets below are measured on the final layout by
 ``scripts/check_clock_tree.tcl`` (``make top-check-clock``). Sign-off's own
@@ -608,4 +645,7 @@ SRAM clock pin against the mean, SS                    60 ps early to  read path
                                                        10 ps late
 clock slew at every tree pin, TT                       60 ps at most   sign-off's limit
 clock slew at every tree pin, SS                       70 ps at most   the tree is built to 55 ps at SS
+hold buffers in the block                              under 2,000     one for four of the hub's 7,825
+                                                                       registers; beyond that they pay
+                                                                       for skew, not short paths
 =====================================================  ==============  ====================================

@@ -59,8 +59,9 @@ the port, feed the model's intake.
 The AHB-Lite side is a master on an interconnect with two slaves.
 ``ahb_hready`` is high while no data phase is pending and in reset, follows
 ``ahb_hreadyout`` only in this slave's data phase, and follows a second slave
-with zero to three wait states in that slave's data phase. The master pipelines transfers, uses
-NONSEQ and SEQ, and can insert IDLE and BUSY cycles with ``ahb_hsel`` high,
+with zero to three wait states in that slave's data phase. The master
+pipelines transfers, uses NONSEQ and SEQ, and can insert IDLE and BUSY cycles
+with ``ahb_hsel`` high,
 random addresses and random write data outside the data phase. Some runs
 send writes to the second slave at configuration addresses, which this slave
 must ignore. A transfer can be queued for the first cycle after
@@ -127,6 +128,9 @@ every check passed, and ``BENCH FAIL`` with the first mismatch otherwise.
 
 Runs
 ====
+
+The last column names what a run covers, with the items of the design
+review (*Design review*) by their ids.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +245,10 @@ each, and every other run about 1 s or less.
 Hub latency
 ===========
 
-The latency check is the only run that looks inside the design. ``make
-latency`` builds the bench with ``tb/ofw_latency_monitor.sv``, which
-``tb/ofw_latency_bind.sv`` binds into ``ofw_top``, and runs ``workload``. For
+Besides the four-state run below, the latency check is the only run that
+looks inside the design. ``make latency`` builds the bench with
+``tb/ofw_latency_monitor.sv``, which ``tb/ofw_latency_bind.sv`` binds into
+``ofw_top``, and runs ``workload``. For
 every block the monitor counts the cycles from the edge at which an SRAM
 samples the address of the block's last reference read to the edge at which
 ``ofw_reduce`` registers the block's winning vector. It prints the worst count
@@ -259,6 +264,9 @@ specification's latency table. Block row 11 has no rows past 95 to read, so
 its last read comes at step 3 and the count is three cycles longer. At NUM_DX
 20 no reference read is made for columns 14 and 15, since their newest word
 lies past the frame, and the monitor lists them as not counted.
+
+Both targets were run on the RTL of commit 77c5cc6, which is the RTL as it
+stands:
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +309,10 @@ Coverage
 The sign-off command's coverage check builds the bench with Verilator line
 coverage and runs all twelve runs. It counts the lines and the branches (both
 arms of every ``if`` and ``?:``, every case item) of the RTL under test, with
-all instances of a module counted as one, and requires 90% of each. At the tile
-level only the tile's own modules count, tested as ``u_tile0`` to ``u_tile7``
-in the top's bench. Both levels run it in CI (``make ci-function``).
+all instances of a module counted as one, and requires 90% of each. At the
+tile level only the tile's own modules count, tested as ``u_tile0`` to
+``u_tile7`` in the top's bench. Both levels run it in CI (``make
+ci-function-tile`` and ``make ci-function-top``).
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +344,8 @@ sign-off command) found that no rule count reached 16, no frame was voted with
 a SAD_THRESHOLD of 8,192 or more, and ``ahb_hsize`` never went above 3. A
 four-bit rule counter, a threshold compare on 13 bits or a size check on
 ``ahb_hsize[1:0]`` alone would have passed every run. The ``rules``, ``edges``
-and ``errors`` runs now reach those values, and each of the three faults, put
-into a copy of the RTL, fails its run.
+and ``errors`` runs reach those values since commit c0ff711, and each of the
+three faults, put into a copy of the RTL, failed its run there.
 
 The toggle count still shows frame numbers below 64 and DROPPED below 8 in
 every run, besides the gaps listed below. Bits that are constant by design
@@ -374,8 +383,9 @@ bench then searches for the smallest delay and polarity at which every later
 sample equals the stream, over at least 64 samples. A chain passes when that
 delay equals its flop count and the polarity its inversion. For example, chain
 0 of the top holds the tile's 2,201 flops and then 979 hub flops, so its
-first bit must come out after exactly 3,180 shifts and not inverted. The flops start unknown,
-so nothing matches before the whole chain has been flushed.
+first bit must come out after exactly 3,180 shifts and not inverted. The
+flops start unknown, so nothing matches before the whole chain has been
+flushed.
 
 .. list-table::
    :header-rows: 1
@@ -422,16 +432,17 @@ The tile row comes from ``make scan-shift-tile`` on the routed tile
 (``6_final.v`` and ``6_final.odb`` at NUM_DX 20), the top rows from
 ``make scan-shift-top`` on the routed block of ``runs/top_route_quarter.rst``
 (flow of commit 5b4b7f9), whose chains run from each scan input through its
-tile first, with that tile inside. The top's run shifts about 3,440 bits a
-chain and takes about 40 minutes on one thread.
+tile first, with that tile inside. With Icarus 13.0 on one thread the tile
+takes about 2 minutes. The top shifts about 3,440 bits a chain and takes
+about 40 minutes, nearly all of it in the core_clk shifts.
 
-A netlist named under ``build/scan_shift/netlists/`` is written from
-``SCAN_TOP_ODB`` with ``write_verilog``, without taps and fillers. By default
-the targets read ``6_final.v`` and ``6_final.odb`` of both levels, and the
-routed top has not been run yet. With Icarus 13.0 on one thread, the tile
-takes about 2 minutes and the top about 34, nearly all of it in the 3,435
-core_clk shifts. The unchanged kit models, without the 10 ps, gave the same
-result on an earlier routing of the tile and on the placed top.
+By default the targets read ``6_final.v`` and ``6_final.odb`` of both
+levels. A database without a netlist of its own, such as a placed top, can
+stand in through ``SCAN_TOP_ODB`` and a netlist named under
+``build/scan_shift/netlists/``, which is then written from it with
+``write_verilog``, without taps and fillers. The unchanged kit models,
+without the 10 ps, gave the same result on an earlier routing of the tile
+and on the placed top.
 
 ``make scan-shift-bad`` runs the tile on a copy of its netlist made by
 ``tests/cases/scan_shift_skip_flop.py``, against the table of the intact
@@ -439,24 +450,36 @@ database. The script finds three flops linked directly on the chain and swaps
 the SI nets of the second and the third, so the first feeds the third and the
 second feeds itself. The run fails, as the last table row shows.
 
+Four-state reset run
+====================
+
+The unknown-value checks of the bench only act in a four-state simulator, so
+a separate Icarus run, ``make four-state`` (``tb/ofw_four_state_tb.sv``),
+starts the whole top from unknown state, sends three frames, resets both
+domains for 20 ns in mid-frame and sends three more. It fails if any control
+output, AHB response or hub control signal is unknown after a reset has
+acted, or if not exactly 768 vectors come out (four searched frames).
+``make four-state-bad`` runs it on a copy whose clock gates stay closed in
+reset (``tests/cases/four_state_gate_without_reset.sed``), which must fail.
+Both are part of ``make ci``, which passed from a clean clone at commit
+eccb99d.
+
+Other values of NUM_DX
+======================
+
+The bench follows the RTL's single value of NUM_DX. ``make bench-dx
+BENCH_DX=12`` builds it on a copy of the RTL with NUM_DX = 12 and runs
+``workload``, ``random`` and ``edges``. All three passed at commit bbef50e,
+with a frame time of 1,548 cycles. The other runs carry cases written for
+NUM_DX = 20 and were not run at 12.
+
 Not covered
 ===========
 
 The bench does not reach RECEIVED wrapping at 256 or DROPPED saturating at
 255, and it does not fill the core's queue of four records, which needs the
-fabric side held in reset over more than four firings. The unknown-value
-checks of this bench only act in a four-state simulator, so a separate
-Icarus run, ``make four-state`` (``tb/ofw_four_state_tb.sv``), starts the
-whole top from unknown state, sends three frames, resets both domains for
-20 ns in mid-frame and sends three more. It fails if any control output, AHB
-response or hub control signal is unknown after a reset has acted, or if not
-exactly 768 vectors come out. ``make four-state-bad`` runs it on a copy whose
-clock gates stay closed in reset, which must fail, and does. Both are in CI. The bench does not drive scan,
-which the scan shift run covers on the gate netlists. The bench
-follows the RTL's single value of NUM_DX. ``make bench-dx BENCH_DX=12``
-builds it on a copy of the RTL with NUM_DX = 12 and runs workload, random and
-edges, which all passed (frame_cycles 1,548). The other runs carry cases
-written for NUM_DX = 20 and were not run there.
+fabric side held in reset over more than four firings. It does not drive
+scan, which the scan shift run covers on the gate netlists.
 
 Three kinds of internal change cannot show at the ports, and no run aims at
 them:

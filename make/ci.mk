@@ -26,8 +26,8 @@ ci-layout:
 ci-early-tile: $(TILE_RESULTS)/3_place.odb
 	$(CI_SIGNOFF) signoff/ofw_tile.toml -D variant=$(TILE_VARIANT) --early $< --out $(CI_WORK)/early_tile
 
-# placed tile's views, one corner a session, with parasitics estimated from
-# the placement; the early run of the top reads all three corners
+# Views of the placed tile, one corner a session, with parasitics estimated
+# from the placement. The early run of the top reads all three corners.
 CI_TILE_VIEWS = $(CI_WORK)/tile_views
 CI_TILE_VIEW_FILES = $(CI_TILE_VIEWS)/ofw_tile.lef $(CI_TILE_VIEWS)/ofw_tile_slow.lib \
 	$(CI_TILE_VIEWS)/ofw_tile_typical.lib $(CI_TILE_VIEWS)/ofw_tile_fast.lib

@@ -1,14 +1,14 @@
 # Clock tree targets of the routed top at one corner
 
-# targets in ps
-set mean_limit 750       ;# hub insertion delay at SS, the specification, Clocking
-set register_window 100  ;# every hub register from the mean at SS, the specification, Clocking
-set port_window 50       ;# port registers from the mean at SS, the specification, Clocking
-set tile_window 60       ;# tile registers from the hub mean at SS, the specification, Clocking
-set sram_ahead 60        ;# SRAM clock pin ahead of the mean at SS, at most, the specification, Clocking
-set sram_behind 10       ;# SRAM clock pin behind the mean at SS, at most, the specification, Clocking
-set slew_typical 60      ;# every clock network pin at TT, the specification, Clocking
-set slew_slow 70         ;# worst clock network pin at SS, the specification, Clocking
+# targets of the specification's Clocking section, in ps
+set mean_limit 750       ;# mean hub register arrival at SS
+set register_window 100  ;# every hub register from the mean at SS
+set port_window 50       ;# port registers from the mean at SS
+set tile_window 60       ;# tile registers from the hub mean at SS
+set sram_ahead 60        ;# SRAM clock pin ahead of the mean at SS, at most
+set sram_behind 10       ;# SRAM clock pin behind the mean at SS, at most
+set slew_typical 60      ;# every clock network pin at TT
+set slew_slow 70         ;# every clock network pin at SS
 
 set clock core_clk
 set macro_cells {ofw_tile fakeram_256x128}

@@ -188,7 +188,7 @@ proc check {} {
     pass "no signal pin above $top_layer"
   }
 
-  # utilization of the standard cells, taps included
+  # utilization of the logic cells
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set cell_area 0.0

@@ -1,6 +1,6 @@
 # SLVT share of the standard cells of one level, by count and by area
 
-set limit 28.0
+set limit 28.0  ;# the specification's limit, percent of the cells
 set level $::env(CHECK_LEVEL)
 
 read_db $::env(CHECK_ODB)

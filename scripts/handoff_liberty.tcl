@@ -31,13 +31,13 @@ read_sdc $driverless
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $nominal_lib
 
-# write_timing_model leaves out the derates, so its arcs are nominal, and it
-# takes every input with an ideal edge. Its arcs are therefore measured
-# again below, as sign-off times the level: with the derates, and with the
-# budgets' driving cell on every input. From each arc is then taken what a
-# chip timer adds itself, the same driving cell into the pin's capacitance
-# (derated for the setup and hold arcs, nominal for the output arcs, which
-# the chip derates).
+# write_timing_model leaves out the derates and drives every input with an
+# ideal edge, so its arcs are nominal. We measure each arc again below as
+# sign-off times the level, with the derates and with the budgets' driving
+# cell on every input. A chip timer adds that driving cell's delay into the
+# pin's capacitance itself, so that delay is taken off each measured arc. It
+# is derated for the setup and hold arcs and nominal for the output arcs,
+# which the chip derates.
 set drivers [regexp -all -inline -line {^\s*set_driving_cell\M.*$} $constraints_text]
 if {[llength $drivers] != 1 || ![regexp {\-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\]} [lindex $drivers 0] -> driver_cell driver_pin]} {
   utl::error FLW 972 "expected one set_driving_cell on all inputs in $::env(HANDOFF_SDC)"

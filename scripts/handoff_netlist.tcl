@@ -2,7 +2,7 @@
 
 read_db $::env(HANDOFF_ODB)
 
-# the same cells as the flow's netlist: fill, taps and end caps left out
+# physical-only cells left out (fill, decap, taps, end caps, antenna cells)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

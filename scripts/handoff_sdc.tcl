@@ -66,12 +66,12 @@ proc reference {clock words} {
     [picoseconds [mean_clock_arrival $clock]]
 }
 
-# Sign-off's reports give the same reference register and arrivals in every
-# mode, as the constraints find them before the mode's case analysis: in
-# shift, test_mode at 1 leaves some registers without a propagated arrival
-# in this timer, the reference among them. So the constraints are read with
-# their set_case_analysis lines moved to the end, and each reference and its
-# arrivals are kept as they stand when the constraints ask for them.
+# In shift, test_mode at 1 leaves some registers without a propagated
+# arrival in this timer, the reference register among them. Sign-off's
+# reports give the same reference and arrivals in every mode, as the
+# constraints find them before the case analysis. So we read the constraints
+# with their set_case_analysis lines moved to the end, and keep each
+# reference and its arrivals as they stand when the constraints ask for them.
 set reordered [file join $::env(HANDOFF_WORK) [file rootname [file tail $out_sdc]]_read.sdc]
 set file [open $reordered w]
 foreach line [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\M}] {

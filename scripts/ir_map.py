@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generator of the static IR drop map (runs/ofw_top_ir_drop.png) from the sign-off voltage files."""
+"""Static IR drop map (runs/ofw_top_ir_drop.png) from the sign-off voltage files."""
 
 import argparse
 import csv
@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
     parser.add_argument("--out", required=True)
+    # Sign-off states the drop against the nominal 0.7 V, not the SS corner's 0.63 V.
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--pixel", type=float, default=1.0, help="um per pixel")
     parser.add_argument("--scale", type=float, default=15.0, help="mV at the top of the colour bar")

@@ -3,7 +3,7 @@ design = "designs/ofw_top.json"
 patience = 4
 
 [vars]
-top = "build/ofw_top/results/asap7/ofw_top/base"
+top = "build/ofw_top/results/asap7/ofw_top/eco"
 stage = "6_final"
 tile_views = "build/ofw_tile/views"
 tile = "build/ofw_tile/results/asap7/ofw_tile/dx20"

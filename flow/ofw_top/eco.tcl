@@ -1,7 +1,8 @@
-# ECO on the routed top: long clock feeds, clock leaves with slow edges and
-# the hold left after routing, with the changed cells legalized and their
-# nets routed again until the router reports no violation. Timing reads the
-# routed SPEF, and the nets the ECO makes get the placement's estimate.
+# ECO on the routed top: the clock input, long clock feeds, slow clock
+# leaves, early macros, port and late registers, data slew and the hold left
+# after routing, with the changed cells legalized and their nets routed
+# again until the router reports no violation. Timing reads the routed
+# SPEF, and the nets the ECO makes get the placement's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -11,6 +12,9 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source [file join [file dirname [info script]] free_test_inputs.tcl]
+# Without the flow's list the hold repair took HB4xp67 cells, which took
+# 150 ps at SS on one port path and drove a tile's wire to the hub at 455 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +31,7 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 set changed {}
+set clock_moves {}
 
 proc eco_on_macro {block x y} {
   set margin [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -42,14 +47,75 @@ proc eco_on_macro {block x y} {
   return 0
 }
 
+# new clock buffer fed from a net, placed at a point; returns its output net
+proc eco_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Clock input
+# The clock pin's wire climbs the 76 um pin channel, which has no rows, to
+# the tree's first buffer at the band. At the specification's port driver
+# (BUFx2) its 9 fF read 80 ps at SS, against 70 for the tree, and 2.3 fF of
+# that was the BUFx12f's input. A BUFx5 there reads 64 ps and still drives
+# the next buffer, 30 um on, at 26 ps.
+set input_master [$db findMaster BUFx5_ASAP7_75t_SL]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} {
+      continue
+    }
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} {
+      utl::info FLW 992 "[$inst getName] on [$port getName] from [[$inst getMaster] getName] to BUFx5"
+      $inst swapMaster $input_master
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+}
+
 # Long clock feeds
 # A clock buffer's load more than 40 um away that sees more than 55 ps at the
-# slow corner gets a repeater halfway along the feed, up the channel first
-# and then across. In the upper arm one leaf fed three tile clock pins and a
-# tile's buffer about 88 um away each, whose edges read 225 to 252 ps once
-# routed. Loads whose halfway points fall within 15 um of each other share a
-# repeater.
+# slow corner gets repeaters along the feed, up the channel first and then
+# across, one every 60 um or less. In the upper arm one leaf fed three tile
+# clock pins and a tile's buffer about 88 um away each, whose edges read 225
+# to 252 ps once routed; a single repeater halfway along a 180 um feed left
+# 89 um and 61 ps at TT. Loads whose first repeater points fall within 15 um
+# of each other share the chain.
 set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
+set feed_step 60.0
+
+# point at a distance along the feed, or nearer the driver off a macro
+proc eco_feed_point {block driver_x driver_y span_x span_y along} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {} {$along > 0} {set along [expr {$along - 2 * $dbu}]} {
+    if {$along <= abs($span_y)} {
+      set x $driver_x
+      set y [expr {$driver_y + ($span_y < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$driver_x + ($span_x < 0 ? -1 : 1) * ($along - abs($span_y))}]
+      set y [expr {$driver_y + $span_y}]
+    }
+    if {![eco_on_macro $block $x $y]} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 set feeds [dict create]
 set feed_nets [dict create]
 foreach net [$block getNets] {
@@ -76,47 +142,40 @@ foreach net [$block getNets] {
     if {[get_property $pin slew_max] <= 55.0} {
       continue
     }
-    # halfway, or nearer the driver where halfway lies on a macro
-    for {set along [expr {$length / 2.0}]} {$along > 0} {set along [expr {$along - 2 * $dbu}]} {
-      if {$along <= abs($span_y)} {
-        set mid_x $driver_x
-        set mid_y [expr {$driver_y + ($span_y < 0 ? -$along : $along)}]
-      } else {
-        set mid_x [expr {$driver_x + ($span_x < 0 ? -1 : 1) * ($along - abs($span_y))}]
-        set mid_y $y
-      }
-      if {![eco_on_macro $block $mid_x $mid_y]} {
-        break
-      }
-    }
-    set key [list [$net getId] [expr {round($mid_x / (15.0 * $dbu))}] [expr {round($mid_y / (15.0 * $dbu))}]]
+    set segments [expr {max(2, int(ceil($length / ($feed_step * $dbu))))}]
+    lassign [eco_feed_point $block $driver_x $driver_y $span_x $span_y [expr {$length / double($segments)}]] first_x first_y
+    set key [list [$net getId] [expr {round($first_x / (15.0 * $dbu))}] [expr {round($first_y / (15.0 * $dbu))}]]
     dict set feed_nets [$net getId] $net
-    dict lappend feeds $key [list $iterm $mid_x $mid_y]
+    dict lappend feeds $key [list $iterm $driver_x $driver_y $span_x $span_y $length $segments]
   }
 }
 set index 0
 dict for {key loads} $feeds {
   set net [dict get $feed_nets [lindex $key 0]]
-  set sum_x 0
-  set sum_y 0
+  set segments 2
   foreach load $loads {
-    set sum_x [expr {$sum_x + [lindex $load 1]}]
-    set sum_y [expr {$sum_y + [lindex $load 2]}]
+    set segments [expr {max($segments, [lindex $load 6])}]
   }
-  set buffer [odb::dbInst_create $block $repeater clkbuf_eco_feed_$index]
-  set feed [odb::dbNet_create $block clknet_eco_feed_$index]
-  $feed setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $feed
+  set feed $net
+  for {set step 1} {$step < $segments} {incr step} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm driver_x driver_y span_x span_y length
+      lassign [eco_feed_point $block $driver_x $driver_y $span_x $span_y [expr {$length * $step / double($segments)}]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set feed [eco_clock_buffer $repeater eco_feed_$index $feed \
+      [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    incr index
+  }
   foreach load $loads {
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $feed
   }
-  $buffer setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 980 "clkbuf_eco_feed_$index on [$net getName] feeds [llength $loads] far loads"
-  incr index
+  utl::info FLW 980 "[expr {$segments - 1}] repeaters on [$net getName] feed [llength $loads] far loads"
 }
 
 # Clock leaves with slow edges
@@ -225,6 +284,7 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
 # The window is around the mean of all the hub's registers, not of the port
 # registers alone: the first run aimed at the latter and left 86 of 129 over.
 set port_pins {}
+set other_pins {}
 set sum 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
@@ -240,19 +300,92 @@ foreach pin [all_registers -clock_pins] {
   incr count
   if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
     lappend port_pins $iterm
+  } else {
+    lappend other_pins $iterm
   }
 }
 set port_mean [expr {$sum / $count}]
 utl::info FLW 987 [format "%d port registers, mean core_clk arrival of %d hub registers %.1f ps" \
   [llength $port_pins] $count $port_mean]
 
-# Off registers of one gate and one 20 um square get a leaf of their own,
-# fed from the branch of that gate whose arrival, with the new buffer (about
-# 20 ps) and its wire, comes nearest the mean.
+# Macros clocked early
+# The specification's Clocking targets hold a tile's registers within 60 ps
+# of the hub registers' mean at the slow corner, and an SRAM's clock pin at
+# most 60 ps ahead of it. After the tree u_tile1 read 73 ps and u_sram0 72 ps
+# ahead. A tile more than 50 ps ahead gets delay buffers, about 15 ps each,
+# to come to about 40 ps ahead, and an SRAM more than 60 ps ahead to about
+# 45 ps: a later SRAM clock costs hold on its inputs, which the repair below
+# reads from estimated clock wires. The buffers go in front of the macro's own clock
+# buffer: one in front of the pin would drive the pin's 10 to 25 fF with a
+# slow edge. A macro on a shared leaf first gets a buffer of its own. A
+# tile's registers are its clock pin plus the view's latest insertion.
+set view [open $::env(TILE_SLOW_LIB)]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> tile_inside]} {
+  utl::error FLW 989 "$::env(TILE_SLOW_LIB) gives no max_clock_tree_path arc"
+}
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set own_master [$db findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] eq "ofw_tile"} {
+    lassign [list $tile_inside 50.0 40.0] inside limit aim
+  } else {
+    lassign {0.0 60.0 45.0} inside limit aim
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set offset [expr {[eco_arrival $iterm] + $inside - $port_mean}]
+    if {$offset >= -$limit} {
+      continue
+    }
+    set count [expr {max(1, round((-$offset - $aim) / 15.0))}]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] == 2 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set own [$driver getInst]
+    } else {
+      # own buffer beside the pin, counted as one delay
+      lassign [$iterm getAvgXY] found x y
+      lappend clock_moves $net
+      $iterm disconnect
+      $iterm connect [eco_clock_buffer $own_master eco_macro_$index $net $x $y]
+      set own [$block findInst clkbuf_eco_macro_$index]
+      incr index
+      incr count -1
+    }
+    set input [$own findITerm A]
+    lassign [$own getLocation] x y
+    for {set n 0} {$n < $count} {incr n} {
+      set net [$input getNet]
+      lappend clock_moves $net
+      $input disconnect
+      $input connect [eco_clock_buffer $delay_master eco_macro_$index $net $x $y]
+      set input [[$block findInst clkbuf_eco_macro_$index] findITerm A]
+      incr index
+    }
+    utl::info FLW 990 [format "%s clocked %.0f ps ahead of the hub mean: %d delay buffers ahead of %s" \
+      [get_full_name $pin] [expr {-$offset}] $count [$own getName]]
+  }
+}
+
+# Port registers more than 35 ps from the mean, and other hub registers more
+# than 90 ps from it (the specification's window is 100 ps, and the latest
+# read +100.2 after the first complete run), of one gate and one 20 um
+# square get a leaf of their own, fed from the branch of that gate whose
+# arrival, with the new buffer (about 20 ps) and its wire, comes nearest the
+# mean.
 set groups [dict create]
-foreach iterm $port_pins {
+foreach iterm [concat $port_pins $other_pins] {
   set off [expr {[eco_arrival $iterm] - $port_mean}]
-  if {abs($off) <= 35.0} {
+  if {abs($off) <= ($iterm in $port_pins ? 35.0 : 90.0)} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -269,7 +402,6 @@ foreach net [$block getNets] {
   dict lappend branches [eco_gate $net] $net
 }
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
-set clock_moves {}
 set index 0
 dict for {key pins} $groups {
   set gate [lindex $key 0]
@@ -297,26 +429,25 @@ dict for {key pins} $groups {
       set best $net
       set best_error $error
       set best_estimate $estimate
+      set best_x $driver_x
+      set best_y $driver_y
     }
   }
   if {$best eq "" || $best_error > 25.0} {
-    utl::warn FLW 985 [format "%d port registers near (%.0f, %.0f) um keep their leaf: no branch of their gate within reach" \
+    utl::warn FLW 985 [format "%d registers near (%.0f, %.0f) um keep their leaf: no branch of their gate within reach" \
       [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     continue
   }
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_eco_port_$index]
-  set leaf [odb::dbNet_create $block clknet_eco_port_$index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $leaf
+  # halfway, so that neither its input nor its output wire is long (63.7 ps
+  # at TT at a leaf put beside its registers)
+  set leaf [eco_clock_buffer $leaf_master eco_port_$index $best \
+    [expr {($x + $best_x) / 2}] [expr {($y + $best_y) / 2}]]
   foreach iterm $pins {
     lappend clock_moves [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 986 [format "clkbuf_eco_port_%d takes %d port registers to about %+.0f ps of the mean of %.0f ps" \
+  utl::info FLW 986 [format "clkbuf_eco_port_%d takes %d registers to about %+.0f ps of the mean of %.0f ps" \
     $index [llength $pins] [expr {$best_estimate - $port_mean}] $port_mean]
   incr index
 }
@@ -327,6 +458,17 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set inside [expr {[[$inst getMaster] getName] eq "ofw_tile" ? $tile_inside : 0.0}]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        utl::info FLW 991 [format "%s at %+.1f ps from the hub mean" [get_full_name $pin] \
+          [expr {[get_property $pin arrival_max_rise] + $inside - $port_mean}]]
+      }
+    }
+  }
+}
 
 # data slews left after routing
 # The resizer swaps locked cells in place, so every cell whose master changes
@@ -335,12 +477,19 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 
 # hold left after routing
+# The new clock nets are timed from estimated wires, which read SRAM clocks
+# early: margins of 5 and 15 ps left SRAM write-data inputs 3.5 and 1.7 ps
+# short once routed, where the ECO had moved the SRAM's clock 20 to 40 ps
+# later. Hence 20. Slew is repaired again behind the hold buffers, and hold
+# once more after that.
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-utl::info FLW 982 "[expr {[llength [$block getInsts]] - $before}] hold buffers"
+repair_timing -hold -hold_margin 20 -max_buffer_percent 2
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 2
+utl::info FLW 982 "[expr {[llength [$block getInsts]] - $before}] hold and slew buffers"
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -356,7 +505,9 @@ utl::info FLW 988 "$resized cells resized by repair"
 # is not locked is routed again.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+# A repair buffer on a pin net in a bottom channel, which has no rows, may
+# have to move up to 38 um to reach the band (the stock limit is 27 um).
+detailed_placement -max_displacement {50 50}
 check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {

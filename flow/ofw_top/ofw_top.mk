@@ -5,10 +5,10 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofw_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 
-# The database that is signed off and handed off: the routed one. The ECO
-# stage's first result read worse at sign-off (runs/top_route_quarter.rst).
+# The database that is signed off and handed off: the ECO stage's result
+# (runs/top_eco.rst)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofw_top/eco
-TOP_FINAL = $(TOP_RESULTS)
+TOP_FINAL = $(TOP_ECO_RESULTS)
 TOP_VIEWS = $(TILE_VIEWS)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS) \
@@ -143,7 +143,8 @@ top-check-final: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/settings.tcl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/eco: FORCE
-	@$(call update_stamp,flow/ofw_top/eco.tcl)
+	@$(call update_stamp,flow/ofw_top/eco.tcl flow/ofw_top/free_test_inputs.tcl flow/ofw_top/route_layers.tcl \
+		constraints/ofw_top_func.sdc)
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/ofw_top/eco
