@@ -525,6 +525,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 lappend touched {*}$clock_moves
+
+# nets the routed database left with a violation (the release build's
+# detailed route ended with one, beside u_sram1)
+set report [open $::env(RESULTS_DIR)/6_eco_start_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 993 "net $name of the routed database's violations is not in the design"
+  }
+  utl::info FLW 993 "$name has a violation in the routed database"
+  lappend touched $net
+}
+close $report
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
