@@ -501,10 +501,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 988 "$resized cells resized by repair"
 
-# Legalize what changed, with the flow's padding; every net on a cell that
-# is not locked is routed again.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Legalize what changed, with a site of padding on each side of every cell
+# that may move, so that none is put against a locked cell's pins; every net
+# on a cell that is not locked is routed again.
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend free [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $free] -left 1 -right 1
 # A repair buffer on a pin net in a bottom channel, which has no rows, may
 # have to move up to 38 um to reach the band (the stock limit is 27 um).
 detailed_placement -max_displacement {50 50}
@@ -546,7 +552,29 @@ foreach net $touched {
 }
 utl::info FLW 983 "[llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
+
+# The router can stop with DRT-1231 on a pin that has no access point, on a
+# net the ECO did not touch (seen on the clean build, at a flop's SI pin).
+# The wires of every net on that cell are then destroyed as well, and the
+# route starts again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::error FLW 994 "detailed routing stopped: $message"
+  }
+  set cell [get_cells -of_objects [get_pins $pin_name]]
+  utl::warn FLW 994 "no access point at $pin_name: the nets of [get_full_name $cell] are routed again"
+  global_route -start_incremental
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 set violations [detailed_route_num_drvs]
