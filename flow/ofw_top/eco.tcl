@@ -527,6 +527,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The router computes pin access only where it routes, and its later passes
+# rip up nets near the changes too: the clean build's ECO stopped twice with
+# DRT-1231 at the SI pin of a flop beside its changes. So the signal nets of
+# every locked cell within 3 um of a cell that moved are routed again as
+# well. Clock nets keep their wires.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {3 * $dbu}]
+set buckets [dict create]
+foreach inst $locked {
+  set box [$inst getBBox]
+  dict lappend buckets [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / (5 * $dbu)}]] $inst
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set column [expr {[$box xMin] / (5 * $dbu)}]
+  foreach dy {-1 0 1} {
+    foreach dx {-1 0 1} {
+      set key [list [expr {$row + $dy}] [expr {$column + $dx}]]
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach other [dict get $buckets $key] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] + $reach >= [$box xMin] && [$other_box xMin] - $reach <= [$box xMax]} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set before [llength $touched]
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
+utl::info FLW 995 "[dict size $neighbours] locked cells beside the changes, [expr {[llength $touched] - $before}] of their pins on signal nets"
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -561,9 +608,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The error's text is only in the log.
+  set log [open $::env(LOG_DIR)/6_eco.log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt >= 3 || $message ne "DRT-1231" || $found eq ""} {
     utl::error FLW 994 "detailed routing stopped: $message"
   }
+  set pin_name [lindex $found end]
   set cell [get_cells -of_objects [get_pins $pin_name]]
   utl::warn FLW 994 "no access point at $pin_name: the nets of [get_full_name $cell] are routed again"
   global_route -start_incremental
