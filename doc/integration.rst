@@ -151,7 +151,8 @@ must lie on the block's straps of the same net or clear of them.
 The figures below come from the sign-off command's ``power`` and ``ir``
 checks (``report.json``), with the activity of the testbench's sustained
 workload at TT (0.7 V). The block's figure includes the eight tiles, each
-counted with its own run's power, and the nine SRAMs at 3 mW each.
+counted with its own run's power (11.09 mW), and the nine SRAMs at 5.9 to
+6.0 mW each, as the drop analysis loads them.
 
 ========  ==============  ================  ==========  ======================
 level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS

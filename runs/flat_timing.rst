@@ -103,6 +103,9 @@ shift  slow    674.9  35.4  9103.9          146.9          9497.8          35.4 
 shift  fast    834.7  1.6   9409.3          8.3            9677.5          6.1            276 / 834.7                      0
 =====  ======  =====  ====  ==============  =============  ==============  =============  ===============================  ===========
 
+The same check on the earlier routed block (``top_route_dx20.rst``), before
+the quarter notch and the tree balance:
+
 =====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
 mode   corner  setup  hold   hub-tile setup  hub-tile hold  tile-hub setup  tile-hub hold  clock crossings (paths / slack)  unannotated
 =====  ======  =====  =====  ==============  =============  ==============  =============  ===============================  ===========
@@ -206,8 +209,8 @@ The worst hub-to-tile path is the tile reset, not a row bus:
 
 Synthesis merged the eight reset copies of ``ofw_top`` into one register,
 ``tile_rst_n[0]``, which now drives the reset input of every tile over the
-whole floorplan. The RTL places one copy per tile by its pins. Keeping them
-apart needs the copies held through synthesis.
+whole floorplan. The RTL places one copy per tile by its pins. The specification
+now states one register, with the reset net's timing (section Resets).
 
 Bad input
 =========

@@ -74,8 +74,9 @@ the two levels used different ones for no reason of their own: the
 platform takes the tap of each level's primary threshold. The hub now
 places the tiles' tap, TAPCELL_ASAP7_75t_L (``TAP_CELL_NAME`` in
 flow/ofw_top/floorplan.mk). A tap has no logic, and the hub mixes RVT, LVT
-and SLVT cells already, so nothing else changes. The next sign-off run of
-the block shows whether the row can go.
+and SLVT cells already, so nothing else changes. In the next whole sign-off
+run of the block (``top_route_quarter.rst``) lvs passed, wells included,
+and the row was removed.
 
 Note that every standard cell the tile uses is stored in the block's GDS
 with each shape twice (169 of 169 cells, the tap too). The merge reads the

@@ -4,7 +4,8 @@ Runs
 
 Every run that decided something, newest last. Slack is setup at SS unless
 marked, in ps. Hold is at FF. Overflow is the global router's total. Area is
-the cell area in um2 (at the top, macros included).
+the cell area in um2 (at the top, macros included, except in sign-off rows,
+which give sign-off's area of the standard cells).
 
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
 run                          level      stage        WNS     TNS       hold WNS   overflow  DRC    area     record
@@ -38,4 +39,5 @@ top dx20, quarter notch      ofw_top    sign-off     +27.6   0         +1.6     
 flat timing, quarter notch   both       final        +21.9   0         +1.6       n/a       n/a    n/a      flat_timing.rst
 top ECO, first run           ofw_top    sign-off     +48.6   0         -17.2      n/a       0      n/a      top_route_quarter.rst
 top ECO, second run          ofw_top    sign-off     +17.5   0         -3.5       n/a       0      n/a      top_route_quarter.rst
+top ECO, third run           ofw_top    sign-off     -31.4   -31.4     -1.7       n/a       0      n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

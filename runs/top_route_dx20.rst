@@ -48,7 +48,7 @@ enable 72 ps short after repair. The gate took ``pix_valid & ready``, and
 clock gates on the macro tree, some 200 ps ahead of the registers. The gate
 now follows ``ready`` alone, a register, and the beat register also loads
 beats that are not taken. Its users read it only in the cycle after an
-accepted beat, and the bench (sixteen runs), the four-state run and the
+accepted beat, and the bench (twelve runs), the four-state run and the
 mutants pass on the new RTL. The tree stage then ended at +13.9 ps.
 
 Sign-off run

@@ -1,0 +1,93 @@
+=========================
+Release 1.0, clean build
+=========================
+
+Release 1.0 was not made: the block has no database that passes sign-off.
+This record gives the clean build that was to be the release, as far as it
+went.
+
+The build is a clean clone of the repository in a folder of its own, with an
+empty ``build/``, built with ``make signoff`` on 15 cores: the tile at four
+threads, the block at eight, and three make jobs. Nothing was copied in
+from the working build.
+
+How it ran
+==========
+
+The build did not run in one piece:
+
+#. Commit 105ee99, ``make -j2`` of the block's routed database and the
+   tile's sign-off, from 12:08. It built the tile to GDS and its views, and
+   the block through synthesis, floorplan, placement, the clock tree and
+   global routing.
+#. A waiting script that was to start ``make -j3 signoff`` once that
+   command ended found an end marker of an earlier, stopped attempt and
+   started it at 13:44 (commit 53e4e4e), while the first command was still
+   in detailed routing. It ran global routing again and began a second
+   detailed route in the same folder, and was stopped at 14:31. The first
+   detailed route ended at 14:42 (83 minutes), but its step could not move
+   its log into place, so its make stopped before the fill step. Fill and
+   the copy to ``5_route.odb`` were run by hand with the flow's own targets.
+   The global-route database on disk is the second run's, from the same
+   inputs; the detailed route read the first's.
+#. ``make -j3 signoff`` at commit b09ae34, from 14:50, built the block's
+   final database and GDS, passed the tile's sign-off, and stopped in the
+   ECO's detailed route with DRT-1231 at 15:43.
+#. ``make -j3 signoff`` at commit 5af5a32, from 15:59, stopped at the same
+   pin at 17:02.
+#. ``make -j3 signoff`` at commit 88ff716, from 17:03, routes the ECO with
+   11,279 nets routed again. Its detailed route had 21,954 violations after
+   the first pass and was in its second pass at 17:51, when this record was
+   written.
+
+Between the steps only the ECO script and its make rule changed. Every
+other stage's stamp holds the digests of its inputs, so nothing before the
+ECO was built twice.
+
+The database differs from the working build's from the power grid on, on
+the same inputs: the power grid's database has another digest while its log
+is the same, and placement starts from another HPWL. The clean build's
+detailed route ended with one M2 spacing violation beside u_sram1, which the
+working build's did not have, and the ECO routes that net again.
+
+Stage times
+===========
+
+=========================  ========  =============================
+stage                      minutes   note
+=========================  ========  =============================
+tile, synthesis            1.4
+tile, floorplan            1.3
+tile, placement            4.3
+tile, clock tree           3.4
+tile, global route         4.6
+tile, detailed route       23.9
+tile, final and GDS        2.2
+block, synthesis           1.4
+block, floorplan           1.2
+block, placement           8.0
+block, clock tree          4.3
+block, global route        13.2
+block, detailed route      83.0      shared the machine with a second
+                                     route from 14:02 to 14:31
+block, final and GDS       6.2
+tile, sign-off             39        step 2, beside the block's route
+tile, sign-off, release    29        ``--release``, beside the ECO
+=========================  ========  =============================
+
+Verdicts
+========
+
+.. code-block:: text
+
+   ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_top    not run: the ECO stage had not finished
+
+The tile's figures equal those in ``runs/signoff.csv``: setup +34.57 ps at
+SS, hold +19.19 ps at FF, 11.09 mW, 3,349.2 um2 of cells.
+
+The project's own checks on the final layouts and the block's sign-off did
+not run in this build. CI (``.ci/run``) passed from another clean clone of
+commit 53e4e4e with an empty HOME in 1,004 s, beside this build's detailed
+route.
