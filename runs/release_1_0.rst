@@ -35,10 +35,14 @@ The build did not run in one piece:
    ECO's detailed route with DRT-1231 at 15:43.
 #. ``make -j3 signoff`` at commit 5af5a32, from 15:59, stopped at the same
    pin at 17:02.
-#. ``make -j3 signoff`` at commit 88ff716, from 17:03, routes the ECO with
+#. ``make -j3 signoff`` at commit 88ff716, from 17:03, routed the ECO with
    11,279 nets routed again. Its detailed route had 21,954 violations after
-   the first pass and was in its second pass at 17:51, when this record was
-   written.
+   the first pass and 1,899 after the second, and then stopped with
+   DRT-1231 at the SI pins of two flops, the same one as before and
+   ``u_regfile/cfg_data[106]``. The script destroyed the wires of the first
+   one's nets and started the route again, and that route was still in its
+   first pass when the build was stopped at 18:18, since it could not end
+   with a signed-off block within the session.
 
 Between the steps only the ECO script and its make rule changed. Every
 other stage's stamp holds the digests of its inputs, so nothing before the

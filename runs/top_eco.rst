@@ -108,7 +108,18 @@ every locked cell within 3 um of a cell it moved. If the router still stops
 on a pin without access, the nets of that cell are routed again and the
 route starts over, three times at most.
 
-With these changes the clean build's ECO routes 11,279 nets again (6,633
+With these changes the clean build's ECO routed 11,279 nets again (6,633
 locked cells lie beside its changes). Its first pass ended with 21,954
-violations, and it was still routing when this record was written, so the
-release build has no ECO result and the block no signed-off database.
+violations and its second with 1,899, and the third stopped again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regfile/cfg_data\[106\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_vote/u_buffer/g_sad\[7\].entry\[12\]$_DFF_P_/SI does not have access point
+
+The same pin failed again although the signal nets of every locked cell
+within 3 um of the changes were routed again. Whether this flop was among
+those cells was not checked. Both are SI pins of SDFHx1 flops, and what
+blocks them was not found. The working build's second
+and third runs, on the other routed database, did not meet it. The release
+build therefore has no ECO result, and the block no signed-off database.
