@@ -123,7 +123,8 @@ those cells was not checked. Both are SI pins of SDFHx1 flops. A run of the
 script up to the routing on the clean build's block, stopped before the
 route, shows the u_vote flop (at 124.25, 199.8 um, in the hub under
 u_tile5) with the same neighbours, at the same places, as in the routed
-database before the ECO, and no new cell within 3 um. So no new or moved
-cell blocks it, and what does was not found. The working build's second
+database before the ECO, and no new cell in its row or the rows beside
+it within 3 um. So no new or moved cell blocks it, and what does was not
+found. The working build's second
 and third runs, on the other routed database, did not meet it. The release
 build therefore has no ECO result, and the block no signed-off database.
