@@ -117,14 +117,12 @@ violations and its second with 1,899, and the third stopped again:
    [ERROR DRT-1231] Pin u_regfile/cfg_data\[106\]$_DFF_P_/SI does not have access point
    [ERROR DRT-1231] Pin u_vote/u_buffer/g_sad\[7\].entry\[12\]$_DFF_P_/SI does not have access point
 
-The same pin failed again although the signal nets of every locked cell
-within 3 um of the changes were routed again. Whether this flop was among
-those cells was not checked. Both are SI pins of SDFHx1 flops. A run of the
-script up to the routing on the clean build's block, stopped before the
-route, shows the u_vote flop (at 124.25, 199.8 um, in the hub under
-u_tile5) with the same neighbours, at the same places, as in the routed
-database before the ECO, and no new cell in its row or the rows beside
-it within 3 um. So no new or moved cell blocks it, and what does was not
-found. The working build's second
-and third runs, on the other routed database, did not meet it. The release
+Both are SI pins of SDFHx1 flops. A run of the script on the clean build's
+block, stopped before the route, shows the u_vote flop (at 124.25, 199.8 um,
+in the hub under u_tile5) with the same neighbours, at the same places, as
+in the routed database before the ECO, and no new or moved cell in its row
+or the rows beside it within 3 um. So it was not among the cells whose nets
+the rule above routes again, no new cell blocks it, and what takes its
+access points was not found. The working build's second and third runs, on
+the other routed database, did not meet it. The release
 build therefore has no ECO result, and the block no signed-off database.
