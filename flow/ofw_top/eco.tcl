@@ -1,8 +1,8 @@
 # ECO on the routed top: the clock input, long clock feeds, slow clock
 # leaves, early macros, port and late registers, data slew and the hold left
-# after routing, with the changed cells legalized and their nets routed
-# again until the router reports no violation. Timing reads the routed
-# SPEF, and the nets the ECO makes get the placement's estimate.
+# after routing. The changed cells are legalized and the block is routed
+# again from the global route's guides. Timing reads the routed SPEF, and
+# the nets the ECO makes get the placement's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 set changed {}
-set clock_moves {}
 
 proc eco_on_macro {block x y} {
   set margin [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -354,7 +353,6 @@ foreach inst [$block getInsts] {
     } else {
       # own buffer beside the pin, counted as one delay
       lassign [$iterm getAvgXY] found x y
-      lappend clock_moves $net
       $iterm disconnect
       $iterm connect [eco_clock_buffer $own_master eco_macro_$index $net $x $y]
       set own [$block findInst clkbuf_eco_macro_$index]
@@ -365,7 +363,6 @@ foreach inst [$block getInsts] {
     lassign [$own getLocation] x y
     for {set n 0} {$n < $count} {incr n} {
       set net [$input getNet]
-      lappend clock_moves $net
       $input disconnect
       $input connect [eco_clock_buffer $delay_master eco_macro_$index $net $x $y]
       set input [[$block findInst clkbuf_eco_macro_$index] findITerm A]
@@ -443,7 +440,6 @@ dict for {key pins} $groups {
   set leaf [eco_clock_buffer $leaf_master eco_port_$index $best \
     [expr {($x + $best_x) / 2}] [expr {($y + $best_y) / 2}]]
   foreach iterm $pins {
-    lappend clock_moves [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf
   }
@@ -502,8 +498,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 988 "$resized cells resized by repair"
 
 # Legalize what changed, with a site of padding on each side of every cell
-# that may move, so that none is put against a locked cell's pins; every net
-# on a cell that is not locked is routed again.
+# that may move, so that none is put against a locked cell's pins.
 set free {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -515,124 +510,54 @@ set_placement_padding -instances [get_cells $free] -left 1 -right 1
 # have to move up to 38 um to reach the band (the stock limit is 27 um).
 detailed_placement -max_displacement {50 50}
 check_placement -verbose
-set touched {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
-  }
-}
-
-# The router computes pin access only where it routes, and its later passes
-# rip up nets near the changes too: the clean build's ECO stopped twice with
-# DRT-1231 at the SI pin of a flop beside its changes. So the signal nets of
-# every locked cell within 3 um of a cell that moved are routed again as
-# well. Clock nets keep their wires.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {3 * $dbu}]
-set buckets [dict create]
-foreach inst $locked {
-  set box [$inst getBBox]
-  dict lappend buckets [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / (5 * $dbu)}]] $inst
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set column [expr {[$box xMin] / (5 * $dbu)}]
-  foreach dy {-1 0 1} {
-    foreach dx {-1 0 1} {
-      set key [list [expr {$row + $dy}] [expr {$column + $dx}]]
-      if {![dict exists $buckets $key]} {
-        continue
-      }
-      foreach other [dict get $buckets $key] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] + $reach >= [$box xMin] && [$other_box xMin] - $reach <= [$box xMax]} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set before [llength $touched]
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      lappend touched $net
-    }
-  }
-}
-utl::info FLW 995 "[dict size $neighbours] locked cells beside the changes, [expr {[llength $touched] - $before}] of their pins on signal nets"
-
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-lappend touched {*}$clock_moves
-
-# nets the routed database left with a violation (the release build's
-# detailed route ended with one, beside u_sram1)
-set report [open $::env(RESULTS_DIR)/6_eco_start_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 993 "net $name of the routed database's violations is not in the design"
-  }
-  utl::info FLW 993 "$name has a violation in the routed database"
-  lappend touched $net
-}
-close $report
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 983 "[llength $touched] nets routed again"
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin that has no access point, on a
-# net the ECO did not touch (seen on the clean build, at a flop's SI pin).
-# The wires of every net on that cell are then destroyed as well, and the
-# route starts again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64} message]} {
-    break
+# Detailed routing of the whole block
+# An incremental route stopped three times on the clean build with DRT-1231
+# (a pin without access point) at SI pins of flops that the ECO had not
+# touched, each time in its second pass, also once the nets of one of those
+# flops had been routed again. pin_access in a session of its own, on the
+# same database, gave both pins an access point. A full route of the block
+# never stopped so: every wire is destroyed, the global route's guides
+# stay, and the block is routed as the flow's route stage routes it.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
   }
-  # The error's text is only in the log.
-  set log [open $::env(LOG_DIR)/6_eco.log]
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$attempt >= 3 || $message ne "DRT-1231" || $found eq ""} {
-    utl::error FLW 994 "detailed routing stopped: $message"
+}
+utl::info FLW 983 "$routed nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
+
+# Violations the route leaves: their nets are routed again, twice at most.
+for {set round 1} {[detailed_route_num_drvs] > 0} {incr round} {
+  if {$round > 2} {
+    utl::error FLW 984 "the ECO's routing ends with [detailed_route_num_drvs] violations"
   }
-  set pin_name [lindex $found end]
-  set cell [get_cells -of_objects [get_pins $pin_name]]
-  utl::warn FLW 994 "no access point at $pin_name: the nets of [get_full_name $cell] are routed again"
-  global_route -start_incremental
-  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  if {$names eq ""} {
+    utl::error FLW 984 "[detailed_route_num_drvs] violations, none on a net"
+  }
+  file copy -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "net $name of the route's violations is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  utl::warn FLW 984 "[detailed_route_num_drvs] violations on [llength $names] nets: they are routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
 }
-
 orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 984 "the ECO's routing ends with $violations violations"
-}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

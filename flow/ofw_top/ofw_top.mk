@@ -152,7 +152,6 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 		cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$(echo $$file | sed 's/6_final/6_eco_start/'); \
 	done
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
-	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_ECO_RESULTS)/6_eco_start_drc.rpt
 	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $@
