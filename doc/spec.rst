@@ -627,8 +627,9 @@ The routed tree is trimmed once more by the ECO stage
    own, fed from the branch of their gate whose arrival comes nearest the
    mean.
 
-Hold is then repaired with a margin of 15 ps, and slew behind the new hold
-buffers, before the changed cells are legalized and their nets routed again.
+Hold is then repaired with a margin of 20 ps, and slew behind the new hold
+buffers. The changed cells are legalized, and the whole block is routed
+again from the global route's guides.
 
 The targets below are measured on the final layout by
 ``scripts/check_clock_tree.tcl`` (``make top-check-clock``). Sign-off's own

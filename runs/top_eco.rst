@@ -124,5 +124,13 @@ in the routed database before the ECO, and no new or moved cell in its row
 or the rows beside it within 3 um. So it was not among the cells whose nets
 the rule above routes again, no new cell blocks it, and what takes its
 access points was not found. The working build's second and third runs, on
-the other routed database, did not meet it. The release
-build therefore has no ECO result, and the block no signed-off database.
+the other routed database, did not meet it.
+
+``pin_access`` run alone on that stopped database (``-threads 8``, 168 s)
+gave every pin on a signal net a preferred access point, both SI pins
+among them. The access points exist; the stops came in the router's
+second pass, on a database that kept most of its old wires. A full route of the block never stopped so
+(the flow's route stage, in both builds). So the ECO now destroys every
+wire, keeps the global route's guides, and routes the block as the route
+stage does; nets that still carry a violation are routed again, twice at
+most, before the stage fails.
