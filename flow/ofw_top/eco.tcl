@@ -1,8 +1,9 @@
 # ECO on the routed top: the clock input, long clock feeds, slow clock
 # leaves, early macros, port and late registers, data slew and the hold left
 # after routing. The changed cells are legalized and the block is routed
-# again from the global route's guides. Timing reads the routed SPEF, and
-# the nets the ECO makes get the placement's estimate.
+# again from the global route's guides; eco_finish.tcl mends what the route
+# leaves and fills. Timing reads the routed SPEF, and the nets the ECO makes
+# get the placement's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -523,6 +524,12 @@ global_route -end_incremental
 # same database, gave both pins an access point. A full route of the block
 # never stopped so: every wire is destroyed, the global route's guides
 # stay, and the block is routed as the flow's route stage routes it.
+source [file join [file dirname [info script]] sram_keepout.tcl]
+set tech [$db getTech]
+foreach box [sram_keepout_boxes $block] {
+  lassign $box layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+}
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -532,35 +539,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 983 "$routed nets routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
-
-# Violations the route leaves: their nets are routed again, twice at most.
-for {set round 1} {[detailed_route_num_drvs] > 0} {incr round} {
-  if {$round > 2} {
-    utl::error FLW 984 "the ECO's routing ends with [detailed_route_num_drvs] violations"
-  }
-  set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-  close $report
-  if {$names eq ""} {
-    utl::error FLW 984 "[detailed_route_num_drvs] violations, none on a net"
-  }
-  file copy -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL"} {
-      utl::error FLW 984 "net $name of the route's violations is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 984 "[detailed_route_num_drvs] violations on [llength $names] nets: they are routed again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 64
-}
+utl::info FLW 984 "[detailed_route_num_drvs] violations after the ECO's route"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_routed.sdc

@@ -143,10 +143,14 @@ top-check-final: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/settings.tcl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/eco: FORCE
-	@$(call update_stamp,flow/ofw_top/eco.tcl flow/ofw_top/free_test_inputs.tcl flow/ofw_top/route_layers.tcl \
-		constraints/ofw_top_func.sdc)
+	@$(call update_stamp,flow/ofw_top/eco.tcl flow/ofw_top/sram_keepout.tcl flow/ofw_top/free_test_inputs.tcl \
+		flow/ofw_top/route_layers.tcl constraints/ofw_top_func.sdc)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
+$(TOP_STAMPS)/eco_finish: FORCE
+	@$(call update_stamp,flow/ofw_top/eco_finish.tcl flow/ofw_top/sram_keepout.tcl)
+
+# edits and the full route
+$(TOP_ECO_RESULTS)/6_eco_routed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/ofw_top/eco
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
 		cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/$$(echo $$file | sed 's/6_final/6_eco_start/'); \
@@ -154,6 +158,12 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $@
+
+# violations left, keep-outs off, fill
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_routed.odb $(TOP_STAMPS)/eco_finish
+	rm -f $@
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
