@@ -299,6 +299,11 @@ timing of paths to and from the SRAMs (their typical delays are derated by
 the static drop, which takes the same 3 mW. No port path passes through an
 SRAM, so the models' port arcs do not rest on it.
 
+Inside the block, the abstract obstructs M1 to M4 over the whole SRAM. The
+block's rows stop 2 um short of each SRAM, and its last route ran with M2
+and M3 keep-outs 108 nm wide around each SRAM's outline, so that no wire
+of the block on those layers comes nearer a real SRAM's edge.
+
 What was run
 ============
 

@@ -629,7 +629,8 @@ The routed tree is trimmed once more by the ECO stage
 
 Hold is then repaired with a margin of 20 ps, and slew behind the new hold
 buffers. The changed cells are legalized, and the whole block is routed
-again from the global route's guides.
+again from the global route's guides, with M2 and M3 kept 108 nm off each
+SRAM's outline.
 
 The targets below are measured on the final layout by
 ``scripts/check_clock_tree.tcl`` (``make top-check-clock``). Sign-off's own

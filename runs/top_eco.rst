@@ -6,10 +6,14 @@ The routed block of ``top_route_quarter.rst`` left three sign-off items open
 and missed several of the specification's clock tree targets. They are fixed
 by a scripted ECO on the routed database, ``flow/ofw_top/eco.tcl``
 (``make top-eco``, variant ``eco``), which reads the routed SPEF, edits the
-tree and the data paths, legalizes only the cells it added or changed,
-destroys the wires of every net they touch and routes those again. The
-flow's report and GDS follow, and the result is the database that is
-signed off and handed off.
+tree and the data paths and legalizes only the cells it added or changed.
+Its first runs destroyed the wires of the nets they touched and routed
+those again; the script now routes the whole block again from the global
+route's guides, with keep-outs around the SRAMs, and writes
+``6_eco_routed.odb``. A second stage, ``flow/ofw_top/eco_finish.tcl``,
+routes again the nets of any violation left (twice at most), takes the
+keep-outs off and fills. The flow's report and GDS follow, and the result
+is the database that is signed off and handed off.
 
 Runs
 ====
@@ -134,3 +138,25 @@ second pass, on a database that kept most of its old wires. A full route of the 
 wire, keeps the global route's guides, and routes the block as the route
 stage does; nets that still carry a violation are routed again, twice at
 most, before the stage fails.
+
+The first full route, on the clean build's block (commit b3b419d's
+script), ran its passes without a stop: 38,323 nets routed, 16,126
+violations after the first pass, 2,174 after the second and 1,577 after
+the third, and then one that the later passes, to the 64th, left, in the
+same place as the one the flow's route had left on that block:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:u_cur_row/_241_ inst:u_sram1/u_mem
+           bbox = (191.4660, 114.2010) - (191.4790, 114.2190) on Layer M2
+
+u_sram1 is mirrored, so its pins and its right edge are at x = 191.466.
+The net's wire (read from the routed database before the ECO) climbs M3 at
+x = 191.493, the first track outside the SRAM, and leaves it by a V2 at
+y = 114.02, whose M2 end stands 13 nm from the SRAM's M2 obstruction.
+Routing that net alone again started with six violations in its first
+pass; the run was stopped. The script now puts an M2 and M3 keep-out
+three pitches wide (108 nm) around each SRAM for the route
+(``flow/ofw_top/sram_keepout.tcl``); the rows already end 2 um short of
+the SRAMs, so no cell pin lies under it.
