@@ -33,15 +33,22 @@ source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 set changed {}
 
-proc eco_on_macro {block x y} {
-  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
-          && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-        return 1
-      }
+# macro outlines
+set ::eco_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# on a macro or within a margin of it, 3 um unless given
+proc eco_on_macro {block x y {margin 3.0}} {
+  set margin [expr {$margin * [$block getDbUnitsPerMicron]}]
+  foreach box $::eco_macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+      return 1
     }
   }
   return 0
@@ -98,22 +105,103 @@ foreach clock [all_clocks] {
 set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
 set feed_step 60.0
 
-# point at a distance along the feed, or nearer the driver off a macro
-proc eco_feed_point {block driver_x driver_y span_x span_y along} {
+# A feed is a path of points from the driver to the load.
+proc eco_path_length {path} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+proc eco_path_at {path along} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a x1 y1
+    lassign $b x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$along <= $length && $length > 0} {
+      set t [expr {double($along) / $length}]
+      return [list [expr {$x1 + $t * ($x2 - $x1)}] [expr {$y1 + $t * ($y2 - $y1)}]]
+    }
+    set along [expr {$along - $length}]
+  }
+  return [lindex $path end]
+}
+
+# point at a distance along the feed, or nearer the driver off a macro; the
+# rows stop 2 um short of the macros
+proc eco_feed_point {block path along} {
   set dbu [$block getDbUnitsPerMicron]
   for {} {$along > 0} {set along [expr {$along - 2 * $dbu}]} {
-    if {$along <= abs($span_y)} {
-      set x $driver_x
-      set y [expr {$driver_y + ($span_y < 0 ? -$along : $along)}]
-    } else {
-      set x [expr {$driver_x + ($span_x < 0 ? -1 : 1) * ($along - abs($span_y))}]
-      set y [expr {$driver_y + $span_y}]
-    }
-    if {![eco_on_macro $block $x $y]} {
+    lassign [eco_path_at $path $along] x y
+    if {![eco_on_macro $block $x $y 2.5]} {
       break
     }
   }
   return [list $x $y]
+}
+
+# a path whose every point but the first and last 3 um could take a repeater
+proc eco_path_clear {block path} {
+  set dbu [$block getDbUnitsPerMicron]
+  set length [eco_path_length $path]
+  for {set along [expr {3 * $dbu}]} {$along < $length - 3 * $dbu} {incr along [expr {2 * $dbu}]} {
+    lassign [eco_path_at $path $along] x y
+    if {[eco_on_macro $block $x $y 2.5]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The feed goes up the channel first and then across. On the clean build one
+# leaf below u_sram0 and u_sram1 fed a clock gate just above them: the whole
+# upward leg lay on the SRAMs, so its repeater fell back beside the driver
+# and drove 140 um of wire, 111.7 ps at SS at the gate. Where the first
+# repeater falls within 10 um of the driver, the feed takes the shortest
+# clear path instead: across first, or up a channel 4 um beside one of the
+# macros in the way, or in the middle of a narrower gap.
+proc eco_feed_path {block driver_x driver_y x y step} {
+  set dbu [$block getDbUnitsPerMicron]
+  set path [list [list $driver_x $driver_y] [list $driver_x $y] [list $x $y]]
+  set length [eco_path_length $path]
+  set segments [expr {max(2, int(ceil($length / ($step * $dbu))))}]
+  lassign [eco_feed_point $block $path [expr {$length / double($segments)}]] first_x first_y
+  if {abs($first_x - $driver_x) + abs($first_y - $driver_y) > 10 * $dbu} {
+    return $path
+  }
+  set candidates [list [list [list $driver_x $driver_y] [list $x $driver_y] [list $x $y]]]
+  foreach box $::eco_macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y2 < min($driver_y, $y) || $y1 > max($driver_y, $y)} {
+      continue
+    }
+    foreach channel [list [expr {$x1 - 4 * $dbu}] [expr {$x2 + 4 * $dbu}]] {
+      # the middle of a narrower gap to the next macro (6 um between SRAMs)
+      foreach other $::eco_macro_boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$oy2 < $y1 || $oy1 > $y2} {
+          continue
+        }
+        if {$channel > $x2 && $ox1 > $x2 && $ox1 < $x2 + 8 * $dbu} {
+          set channel [expr {($x2 + $ox1) / 2.0}]
+        } elseif {$channel < $x1 && $ox2 < $x1 && $ox2 > $x1 - 8 * $dbu} {
+          set channel [expr {($ox2 + $x1) / 2.0}]
+        }
+      }
+      lappend candidates [list [list $driver_x $driver_y] [list $channel $driver_y] [list $channel $y] [list $x $y]]
+    }
+  }
+  set best $path
+  set best_length 1e30
+  foreach candidate $candidates {
+    set candidate_length [eco_path_length $candidate]
+    if {$candidate_length < $best_length && [eco_path_clear $block $candidate]} {
+      set best $candidate
+      set best_length $candidate_length
+    }
+  }
+  return $best
 }
 
 set feeds [dict create]
@@ -132,21 +220,20 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set span_x [expr {$x - $driver_x}]
-    set span_y [expr {$y - $driver_y}]
-    set length [expr {abs($span_x) + abs($span_y)}]
-    if {$length <= 40 * $dbu} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 40 * $dbu} {
       continue
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {[get_property $pin slew_max] <= 55.0} {
       continue
     }
+    set path [eco_feed_path $block $driver_x $driver_y $x $y $feed_step]
+    set length [eco_path_length $path]
     set segments [expr {max(2, int(ceil($length / ($feed_step * $dbu))))}]
-    lassign [eco_feed_point $block $driver_x $driver_y $span_x $span_y [expr {$length / double($segments)}]] first_x first_y
+    lassign [eco_feed_point $block $path [expr {$length / double($segments)}]] first_x first_y
     set key [list [$net getId] [expr {round($first_x / (15.0 * $dbu))}] [expr {round($first_y / (15.0 * $dbu))}]]
     dict set feed_nets [$net getId] $net
-    dict lappend feeds $key [list $iterm $driver_x $driver_y $span_x $span_y $length $segments]
+    dict lappend feeds $key [list $iterm $path $length $segments]
   }
 }
 set index 0
@@ -154,15 +241,15 @@ dict for {key loads} $feeds {
   set net [dict get $feed_nets [lindex $key 0]]
   set segments 2
   foreach load $loads {
-    set segments [expr {max($segments, [lindex $load 6])}]
+    set segments [expr {max($segments, [lindex $load 3])}]
   }
   set feed $net
   for {set step 1} {$step < $segments} {incr step} {
     set sum_x 0
     set sum_y 0
     foreach load $loads {
-      lassign $load iterm driver_x driver_y span_x span_y length
-      lassign [eco_feed_point $block $driver_x $driver_y $span_x $span_y [expr {$length * $step / double($segments)}]] x y
+      lassign $load iterm path length
+      lassign [eco_feed_point $block $path [expr {$length * $step / double($segments)}]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
