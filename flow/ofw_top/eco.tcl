@@ -486,6 +486,18 @@ foreach net [$block getNets] {
   }
   dict lappend branches [eco_gate $net] $net
 }
+# A branch that clocks a macro is left alone, and none more than 60 um away
+# is taken: on the clean build one leaf hung 68 um from an SRAM's clock
+# buffer read +51.8 ps against an estimate of +0, and that buffer then
+# drove 42 fF.
+proc eco_drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set index 0
 dict for {key pins} $groups {
@@ -505,7 +517,7 @@ dict for {key pins} $groups {
     set driver [$net getFirstOutput]
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    if {$distance > 100.0} {
+    if {$distance > 60.0 || [eco_drives_macro $net]} {
       continue
     }
     set estimate [expr {[eco_arrival $driver] + 20.0 + 0.25 * $distance}]

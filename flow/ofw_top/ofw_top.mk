@@ -149,6 +149,13 @@ $(TOP_STAMPS)/eco: FORCE
 $(TOP_STAMPS)/eco_finish: FORCE
 	@$(call update_stamp,flow/ofw_top/eco_finish.tcl flow/ofw_top/sram_keepout.tcl)
 
+# The ECO also times the typical corner, at which sign-off judges hold too:
+# on the clean build a port register missed hold by 19.2 ps at TT and by
+# 6.9 at SS, after the ECO had repaired SS and FF only. The platform's list
+# is named for the flow's make, which defines it.
+TOP_ECO_CORNERS = CORNERS="slow typical fast" \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/ofw_tile_typical.lib $$(SRAM_LIB)'
+
 # edits and the full route
 $(TOP_ECO_RESULTS)/6_eco_routed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/ofw_top/eco
@@ -157,7 +164,7 @@ $(TOP_ECO_RESULTS)/6_eco_routed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/ec
 	done
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $@
 
 # violations left, keep-outs off, fill
