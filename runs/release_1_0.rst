@@ -44,6 +44,29 @@ The build did not run in one piece:
    first pass when the build was stopped at 18:18, since it could not end
    with a signed-off block within the session.
 
+#. ``make -j3 signoff`` at commit b3b419d, from 18:57, ran the ECO with
+   a full route of the block. The route ran its passes without a stop and
+   was left with one M2 spacing violation beside u_sram1 (the same net as
+   in the flow's route); the script's round on that net alone was stopped
+   at 20:53 with the machine short of memory, while a second clean build
+   was in detailed routing beside it. That second build (a new clone of
+   b3b419d, from 19:03) was stopped too, in its block's detailed route,
+   since both could not finish in the session.
+#. ``make -j3 signoff`` at commit 60810d8, from 20:53, ran the ECO in two
+   stages with keep-outs around the SRAMs: its route ended with no
+   violation at 22:28, and the flow's report and GDS followed at 22:35.
+   The tile's sign-off passed again. The block's sign-off failed slack,
+   clocks and electrical (``runs/top_eco.rst``) and was stopped in its DRC
+   (98 of 273 windows) at 23:39, with its mutants not yet run, to give the
+   machine to step 8. The project's own checks stopped at the clock tree
+   check, which failed; the checks after it in the list did not run.
+#. Commits c854297 and 285b48c change the ECO script. Their run started at
+   23:20 in a third folder, a new clone whose ``build/`` holds copies of
+   this build's tile and routed block (every file of the tile and of the
+   block before the ECO), so that the block's sign-off of step 7 could
+   finish beside it. Its stamps match, and only the ECO and later stages
+   ran there.
+
 Between the steps only the ECO script and its make rule changed. Every
 other stage's stamp holds the digests of its inputs, so nothing before the
 ECO was built twice.

@@ -40,4 +40,7 @@ flat timing, quarter notch   both       final        +21.9   0         +1.6     
 top ECO, first run           ofw_top    sign-off     +48.6   0         -17.2      n/a       0      n/a      top_route_quarter.rst
 top ECO, second run          ofw_top    sign-off     +17.5   0         -3.5       n/a       0      n/a      top_route_quarter.rst
 top ECO, third run           ofw_top    sign-off     -31.4   -31.4     -1.7       n/a       0      n/a      top_eco.rst
+top ECO, clean, full route   ofw_top    ECO route    n/a     n/a       n/a        n/a       1      n/a      top_eco.rst
+top ECO, clean, keep-outs    ofw_top    final        -116.4  -1,271.3  -33.2      n/a       0      n/a      top_eco.rst
+top ECO, clean, keep-outs    ofw_top    sign-off     -116.4  -1,296    -26.5      n/a       stop   n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -160,3 +160,73 @@ pass; the run was stopped. The script now puts an M2 and M3 keep-out
 three pitches wide (108 nm) around each SRAM for the route
 (``flow/ofw_top/sram_keepout.tcl``); the rows already end 2 um short of
 the SRAMs, so no cell pin lies under it.
+
+Clean build, full route
+=======================
+
+The script of commit 60810d8 (keep-outs, two stages) ran on the clean
+build's routed block from 20:57 (``make -j3 signoff``): 494 hold and slew
+buffers, 96 cells resized, 38,323 nets routed again, and the route ended
+with no violation after 16,363, 2,207 and 1,624 in its first three passes
+(6_eco.log, 6_eco_finish.log). The flow's report and GDS followed at 22:35.
+Sign-off of that database (build/signoff/ofw_top, same build):
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 3 pins over; worst u_intake/hold15637/A 0.422 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.11643 ns, u_intake/high_half[7]$_DFF_P_/QN to u_sram6/u_mem/wd_in[71]; 31 of 20313 endpoints miss
+                      hold/func/SS: -0.006909 ns, pix_data[12] to u_intake/beat_data[12]$_DFF_P_/D; 3 endpoints miss
+                      hold/func/TT: -0.019245 ns, the same path; 14 endpoints miss
+                      hold/func/FF: -0.026484 ns, u_intake/write_bank[2]$_DFF_P_/QN to u_intake/line[1]$_SDFFE_PP0P_/SI; 30 endpoints miss
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.051769 ns (at most 0.05), u_vote/vec_sad[7]$_SDFF_PN0_/CLK; 5 of 128 port registers over
+                      slew/func/TT: 77.947 ps (at most 60), u_intake/beat_data[62]$_DFF_P_/CLK; 17 of 8258 pins over
+
+``make top-check-clock`` on it: clock slew 111.7 ps at SS at
+``u_intake/u_high_gate/u_icg/CLK``, u_sram7 +15.7 ps from the hub's mean
+(window -60 to +10 ps), and the same port registers.
+
+The misses trace to two clock feeds of u_intake that start below u_sram0
+and u_sram1 and end above or beside them, and to one of the new port
+leaves:
+
+* ``clkbuf_eco_feed_25`` stands at (187.4, 106.7) um beside its driver
+  ``delaybuf_52_core_clk`` (184.1, 106.1) and drives the gate
+  ``u_intake/u_high_gate/u_icg`` at (169.2, 196.0): 25.7 fF, 36.6 ps of wire
+  and 111.7 ps at SS at the gate's clock pin. The feed's upward leg lies on
+  the SRAMs for its whole length, so the rule that moves a repeater off a
+  macro moved it back to the driver. The gate's registers are clocked late
+  and launch the setup miss into u_sram6, through six hold buffers, four of
+  them the ECO's.
+* ``clkbuf_eco_feed_18`` at (187.2, 106.9), again beside its driver
+  ``clkbuf_3_5__f_u_intake/beat_clk``, drives registers of
+  ``u_intake/beat_data`` at (141.3, 142.6), the clock slew miss at TT.
+
+* ``clkbuf_eco_port_6``, a port leaf that the script estimated at the
+  mean, stands at (166.9, 196.3) um, moved there off u_sram1 by
+  legalization, 68 um from its branch ``clkbuf_sram_3``, which then drives
+  42.4 fF. Its registers read up to +51.8 ps from the mean at SS
+  (u_vote/vec_sad, the port skew miss) and 0.400 ns at FF, where
+  ``u_intake/line[*]``, also on it, take scan data from registers on the
+  stock leaves at 0.345 ns: the hold misses at FF.
+* ``clkbuf_eco_port_3``, the port leaf of 22 ``u_intake/beat_data``
+  registers, clocks ``beat_data[12]`` at 0.480 ns at TT, 86 ps after the
+  mean that the input's budget counts from (0.394 ns): the hold miss at
+  ``pix_data[12]`` at SS and TT.
+
+The port leaves have no fix yet: the script's estimate (the branch's
+arrival, 20 ps for the buffer and 0.25 ps per um of distance) put every
+group within 5 ps of the mean, and the routed block does not bear it out.
+
+Commit c854297 gives such feeds the shortest path that can take a repeater
+at every point: across first, or up a channel beside a macro in the way
+(the 6 um gaps between SRAM pairs hold one row), when the stock path would
+put the first repeater within 10 um of the driver. For the first feed that
+is the channel between u_sram1 and u_sram2, with repeaters at
+(194.5, 137.6) and (194.5, 179.5) um, each wire about 42 um.
+
+Commit 285b48c adds two changes. The ECO session loads the typical corner
+as well, so that hold is repaired at SS, TT and FF, the three corners at
+which sign-off judges it (the port register above missed at TT and SS, and
+the script had timed SS and FF). Port leaves no longer hang on a branch
+that clocks a macro, or on one more than 60 um away, so that neither an
+SRAM's clock buffer nor a long input wire carries them.
