@@ -65,7 +65,14 @@ The build did not run in one piece:
    this build's tile and routed block (every file of the tile and of the
    block before the ECO), so that the block's sign-off of step 7 could
    finish beside it. Its stamps match, and only the ECO and later stages
-   ran there.
+   ran there. A first start at c854297 (22:44) was stopped at 23:06 for
+   285b48c. The ECO's route ended with no violation at 00:42 and the GDS at
+   00:50. The tile's sign-off passed (SIGNOFF PASS, 28 checks); the block's
+   failed slack and clocks (``runs/top_eco.rst``) and passed electrical,
+   LVS, IR, bench, coverage, equivalence and the rest that had finished
+   when this record was written; its DRC and mutants were still running.
+   The project's own checks stopped at the clock tree check again and were
+   run again with ``make -k`` by hand.
 
 Between the steps only the ECO script and its make rule changed. Every
 other stage's stamp holds the digests of its inputs, so nothing before the
@@ -109,12 +116,17 @@ Verdicts
 
    ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   ofw_top    not run: the ECO stage had not finished
+   ofw_top    step 7 (ECO script of 60810d8): FAIL slack, clocks, electrical; stopped in drc, mutants not run
+   ofw_top    step 8 (ECO script of 285b48c): FAIL slack, clocks; drc and mutants not finished when recorded
 
 The tile's figures equal those in ``runs/signoff.csv``: setup +34.57 ps at
 SS, hold +19.19 ps at FF, 11.09 mW, 3,349.2 um2 of cells.
 
-The project's own checks on the final layouts and the block's sign-off did
-not run in this build. CI (``.ci/run``) passed from another clean clone of
-commit 53e4e4e with an empty HOME in 1,004 s, beside this build's detailed
-route.
+The project's own checks on step 8's layouts, run with ``make -k``: the
+floorplan and placement checks of both levels and the SLVT share (tile
+17.8%, hub 19.9%) passed; the clock tree check failed (``runs/top_eco.rst``);
+the hub latency, scan shift, flat timing, hand-off and four-state runs had
+not finished when this record was written. Every bad input of
+``own-checks-bad`` failed as it must in steps 7 and 8. CI (``.ci/run``)
+passed at the end of the previous session from a clean clone with an empty
+HOME in 808 s.

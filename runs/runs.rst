@@ -5,7 +5,9 @@ Runs
 Every run that decided something, newest last. Slack is setup at SS unless
 marked, in ps. Hold is at FF. Overflow is the global router's total. Area is
 the cell area in um2 (at the top, macros included, except in sign-off rows,
-which give sign-off's area of the standard cells).
+which give sign-off's area of the standard cells). In the DRC column,
+"stop" is a check stopped before its end and "n/f" one not finished when
+the row was written.
 
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
 run                          level      stage        WNS     TNS       hold WNS   overflow  DRC    area     record
@@ -43,4 +45,6 @@ top ECO, third run           ofw_top    sign-off     -31.4   -31.4     -1.7     
 top ECO, clean, full route   ofw_top    ECO route    n/a     n/a       n/a        n/a       1      n/a      top_eco.rst
 top ECO, clean, keep-outs    ofw_top    final        -116.4  -1,271.3  -33.2      n/a       0      n/a      top_eco.rst
 top ECO, clean, keep-outs    ofw_top    sign-off     -116.4  -1,296    -26.5      n/a       stop   n/a      top_eco.rst
+top ECO, clean, 285b48c      ofw_top    final        -2.6    -3.2      -34.4      n/a       0      n/a      top_eco.rst
+top ECO, clean, 285b48c      ofw_top    sign-off     -13.8   -35.9     -27.4      n/a       n/f    n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -230,3 +230,47 @@ which sign-off judges it (the port register above missed at TT and SS, and
 the script had timed SS and FF). Port leaves no longer hang on a branch
 that clocks a macro, or on one more than 60 um away, so that neither an
 SRAM's clock buffer nor a long input wire carries them.
+
+Clean build's block, commits c854297 and 285b48c
+================================================
+
+The script of commit 285b48c ran from 23:06 on a copy of the clean build's
+routed block (``runs/release_1_0.rst``, step 8): 437 hold and slew
+buffers, 96 cells resized, 38,376 nets routed again in 87.6 minutes, and
+no violation left. The u_intake gate's feed now has two repeaters in the
+channel between u_sram1 and u_sram2, at (193.7, 133.7) and (193.8, 158.2)
+um. Sign-off of the result (build/signoff/ofw_top of that folder):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       slew/func/TT: 61.496 ps (at most 60), u_intake/beat_data[25]$_DFF_P_/CLK; 5 of 8258 pins over
+   FAIL  slack        setup/func/SS: -0.013834 ns, pix_sof to u_intake/bank[2]$_SDFFE_PP0P_/D; 4 of 20313 endpoints miss
+                      hold/func/SS: -0.009718 ns, pix_data[12] to u_intake/beat_data[12]$_DFF_P_/D; 1 endpoint misses
+                      hold/func/TT: -0.022024 ns, the same path; 6 endpoints miss
+                      hold/func/FF: -0.027395 ns, the same path; 29 endpoints miss
+
+``make top-check-clock`` on it: the port registers are within their window
+at SS (0 of 128 more than 50 ps from the mean, +35.2 ps the worst), the
+tiles and eight SRAMs within theirs; u_sram7 reads +14.1 ps (window up to
++10), the clock slew 85.2 ps at SS at ``clkbuf_0_u_intake/high_clk/A``,
+behind the ICGx1 of u_intake's gate, and 78.5 ps at TT at
+``clkbuf_eco_feed_27/A``, 7 pins over 60. That repeater, on the feed to
+``clkbuf_leaf_79_core_clk_regs_feed2``, took the across-first path and
+stands at (235.1, 185.8) um, about 30 um from its point on the path after
+legalization.
+
+Sign-off's port skew passes. So the feed and port-leaf changes closed the
+electrical check and the port skew, and what is left is:
+
+* hold at ``pix_data[12]`` into ``u_intake/beat_data[12]``, now the worst
+  at every corner (29 endpoints miss at FF), after a repair at all three corners
+  with a margin of 20 ps; the flow's report on the routed result reads
+  -34.4 ps at FF on the same path, so the ECO's estimate of the port leaf
+  and of the mean that the input's budget counts from does not hold;
+* setup of 13.8 ps at ``pix_sof``;
+* the clock slews above: sign-off's 61.5 ps at TT at five register clock
+  pins of ``u_intake/beat_data``, and the check's at buffer inputs.
+
+No run has tried a fix for these.
+
