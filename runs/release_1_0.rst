@@ -69,8 +69,8 @@ The build did not run in one piece:
    285b48c. The ECO's route ended with no violation at 00:42 and the GDS at
    00:50. The tile's sign-off passed (SIGNOFF PASS, 28 checks); the block's
    failed slack and clocks (``runs/top_eco.rst``) and passed electrical,
-   LVS, IR, bench, coverage, equivalence and the rest that had finished
-   when this record was written; its DRC and mutants were still running.
+   LVS, IR, bench, coverage, equivalence and the rest that finished; its
+   DRC and mutants were stopped unfinished at 01:58.
    The project's own checks stopped at the clock tree check again and were
    run again with ``make -k`` by hand.
 
@@ -117,16 +117,18 @@ Verdicts
    ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_top    step 7 (ECO script of 60810d8): FAIL slack, clocks, electrical; stopped in drc, mutants not run
-   ofw_top    step 8 (ECO script of 285b48c): FAIL slack, clocks; drc and mutants not finished when recorded
+   ofw_top    step 8 (ECO script of 285b48c): FAIL slack, clocks; drc and mutants stopped unfinished
 
 The tile's figures equal those in ``runs/signoff.csv``: setup +34.57 ps at
 SS, hold +19.19 ps at FF, 11.09 mW, 3,349.2 um2 of cells.
 
 The project's own checks on step 8's layouts, run with ``make -k``: the
-floorplan and placement checks of both levels and the SLVT share (tile
-17.8%, hub 19.9%) passed; the clock tree check failed (``runs/top_eco.rst``);
-the hub latency, scan shift, flat timing, hand-off and four-state runs had
-not finished when this record was written. Every bad input of
+floorplan and placement checks of both levels, the SLVT share (tile 17.8%,
+hub 19.9%), the hub latency (14 cycles, limit 14) and the tile's scan
+shift passed; the clock tree check failed (``runs/top_eco.rst``). The
+block's scan shift was still running, and flat timing, hand-off and the
+four-state run had not started, when the runs were stopped at 01:58 to end
+the session; the block's DRC had reached 78 of 273 windows. Every bad input of
 ``own-checks-bad`` failed as it must in steps 7 and 8. CI (``.ci/run``)
 passed at the end of the previous session from a clean clone with an empty
 HOME in 808 s.

@@ -239,7 +239,8 @@ routed block (``runs/release_1_0.rst``, step 8): 437 hold and slew
 buffers, 96 cells resized, 38,376 nets routed again in 87.6 minutes, and
 no violation left. The u_intake gate's feed now has two repeaters in the
 channel between u_sram1 and u_sram2, at (193.7, 133.7) and (193.8, 158.2)
-um. Sign-off of the result (build/signoff/ofw_top of that folder):
+um. Sign-off of the result (build/signoff/ofw_top of that folder; its DRC
+and mutants were stopped unfinished at the end of the session):
 
 .. code-block:: text
 
