@@ -147,7 +147,11 @@ $(TOP_STAMPS)/eco: FORCE
 		flow/ofw_top/route_layers.tcl constraints/ofw_top_func.sdc)
 
 $(TOP_STAMPS)/eco_finish: FORCE
-	@$(call update_stamp,flow/ofw_top/eco_finish.tcl flow/ofw_top/sram_keepout.tcl)
+	@$(call update_stamp,flow/ofw_top/eco_finish.tcl flow/ofw_top/eco_route.tcl flow/ofw_top/sram_keepout.tcl)
+
+$(TOP_STAMPS)/eco_timing: FORCE
+	@$(call update_stamp,flow/ofw_top/eco_timing.tcl flow/ofw_top/eco_route.tcl flow/ofw_top/sram_keepout.tcl \
+		flow/ofw_top/free_test_inputs.tcl flow/ofw_top/route_layers.tcl constraints/ofw_top_func.sdc)
 
 # The ECO also times the typical corner, at which sign-off judges hold too:
 # on the clean build a port register missed hold by 19.2 ps at TT and by
@@ -167,10 +171,16 @@ $(TOP_ECO_RESULTS)/6_eco_routed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/ec
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $@
 
-# violations left, keep-outs off, fill
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_routed.odb $(TOP_STAMPS)/eco_finish
+# violations left
+$(TOP_ECO_RESULTS)/6_eco_clean.odb: $(TOP_ECO_RESULTS)/6_eco_routed.odb $(TOP_STAMPS)/eco_finish
 	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish
+	test -f $@
+
+# repair on the extracted block, incremental route, keep-outs off, fill
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_clean.odb $(TOP_STAMPS)/eco_timing
+	rm -f $@
+	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

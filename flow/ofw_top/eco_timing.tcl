@@ -1,0 +1,343 @@
+# ECO timing round on the routed top
+# The ECO times the nets it makes from placement estimates, and on the clean
+# build those missed the routed values by tens of ps: hold at pix_data[12]
+# read +20 ps in the ECO and -27.4 ps at sign-off (runs/top_eco.rst). This
+# round extracts the routed block and repairs on the extracted values at the
+# three corners: clock slew, the SRAMs' clock window, setup, then hold. On
+# the same database such a session read hold within 1 ps of sign-off's at
+# FF and setup within 2 ps at SS. The changed cells are legalized, their
+# nets routed again, and fill goes in.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_clean.odb 6_eco_clean.sdc
+source [file join [file dirname [info script]] eco_route.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extracted wires on every routed net; the nets made below get the
+# placement's estimate.
+define_process_corner -ext_model_index 0 X
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_extract $::env(RESULTS_DIR)/6_eco_clean.spef
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] free_test_inputs.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_worst {corner side} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+  return [expr {$path eq "" ? "none" : [format "%.1f ps" [get_property $path slack]]}]
+}
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 970 "$label: $corner setup [eco_worst $corner max], hold [eco_worst $corner min]"
+  }
+}
+eco_report "extracted"
+
+# Only new and resized cells may move.
+set locked {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -start_incremental
+
+# Clock slew
+# Sign-off holds every register clock pin to 60 ps at TT, and the
+# specification's Clocking targets hold every clock network pin to 60 ps at
+# TT and 70 at SS. The slew read here is the worst over the three corners
+# (SS), so 65 ps covers both. A clock gate goes up a size. A buffer whose
+# own output edge makes most of the slew goes up a size too; where the wire
+# makes it, a single load gets a repeater halfway, and a leaf the half of
+# its loads farthest from it, on a new buffer of the same size fed from the
+# leaf's own input.
+set slew_limit 65.0
+set bigger {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+            BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+            BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc eco_slew {iterm} {
+  set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+# on a macro or within 3 um of it
+set ::eco_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc eco_on_macro {x y} {
+  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::eco_macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set index 0
+foreach round {1 2} {
+  set slow {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [eco_sinks $net] {
+      set worst [expr {max($worst, [eco_slew $iterm])}]
+    }
+    if {$worst > $slew_limit} {
+      lappend slow [list $net $driver $worst]
+    }
+  }
+  utl::info FLW 971 "round $round: [llength $slow] clock nets with a load over $slew_limit ps"
+  if {![llength $slow]} {
+    break
+  }
+  foreach item $slow {
+    lassign $item net driver worst
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set own [eco_slew $driver]
+    set sinks [eco_sinks $net]
+    if {[string match ICG* $master] || $own >= 0.6 * $worst} {
+      if {![dict exists $bigger $master]} {
+        utl::warn FLW 972 [format "%s (%s) drives %.1f ps and has no larger size here" [$inst getName] $master $worst]
+        continue
+      }
+      $inst swapMaster [$db findMaster [dict get $bigger $master]]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 972 [format "%s up to %s: %.1f ps at its loads, %.1f ps at its output" \
+        [$inst getName] [dict get $bigger $master] $worst $own]
+      continue
+    }
+    if {![string match BUF* $master]} {
+      utl::warn FLW 972 [format "%s (%s) drives %.1f ps through its wire and is left" [$inst getName] $master $worst]
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    if {[llength $sinks] == 1} {
+      set moved [list [lindex $sinks 0]]
+      lassign [[lindex $sinks 0] getAvgXY] found x y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+      set input $net
+      if {[eco_on_macro $x $y]} {
+        utl::warn FLW 972 [format "%s drives %.1f ps to one load, and the point halfway lies on a macro" [$inst getName] $worst]
+        continue
+      }
+    } else {
+      set moved [lmap item [lrange $far 0 [expr {[llength $far] / 2 - 1}]] {lindex $item 1}]
+      set points [lmap iterm $moved {lrange [$iterm getAvgXY] 1 2}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set input [[$inst findITerm A] getNet]
+    }
+    set name eco_timing_$index
+    incr index
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_$name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 973 [format "clkbuf_%s takes %d of %d loads of %s (%.1f ps at the loads, %.1f at its output)" \
+      $name [llength $moved] [llength $sinks] [$inst getName] $worst $own]
+  }
+  # the edited nets take the placement's estimate
+  repair_design -slew_margin 20
+  eco_report "clock round $round"
+}
+
+# SRAM clock window
+# The specification's Clocking targets put each SRAM's clock pin from 60 ps
+# ahead of the hub registers' mean to 10 ps behind it, at SS. An SRAM more
+# than 6 ps behind it gets its own clock buffers in SLVT, which has the same
+# footprint: u_sram7 read +14.1 ps on the clean build's ECO result.
+proc eco_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+utl::info FLW 974 [format "mean core_clk arrival of %d hub registers %.1f ps" $count $mean]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set off [expr {[eco_arrival $clock_pin] - $mean}]
+  if {$off <= 6.0} {
+    continue
+  }
+  # back from the pin while each buffer drives this SRAM alone
+  set net [$clock_pin getNet]
+  set swapped {}
+  while {[llength [eco_sinks $net]] == 1 && [$net getFirstOutput] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    set buffer [$driver getInst]
+    set name [[$buffer getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL fast]} {
+      break
+    }
+    $buffer swapMaster [$db findMaster $fast]
+    lappend swapped [$buffer getName]
+    set net [[$buffer findITerm A] getNet]
+  }
+  utl::info FLW 975 [format "%s clocked %+.1f ps from the mean: %s to SLVT" [$inst getName] $off \
+    [expr {[llength $swapped] ? [join $swapped ", "] : "no buffer of its own"}]]
+}
+
+# setup and hold on the extracted values
+# Margins of 8 ps cover the 1 to 2 ps by which this session read sign-off's
+# slack optimistic, and the estimate of the new nets.
+repair_timing -setup -setup_margin 8 -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+eco_report "repaired"
+
+# Legalize what changed, a site of padding on each side
+set free {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    incr resized
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend free $inst
+  }
+}
+utl::info FLW 976 "[expr {[llength $free] - $resized}] new cells, $resized resized"
+if {![llength $free]} {
+  utl::error FLW 976 "the timing round changed nothing"
+}
+set_placement_padding -instances [get_cells [lmap inst $free {$inst getName}]] -left 1 -right 1
+detailed_placement -max_displacement {50 50}
+check_placement -verbose
+
+# Nets of every changed cell are routed again.
+set touched [dict create]
+foreach inst $free {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 977 "[dict size $touched] nets routed again"
+global_route -end_incremental
+
+# The router can stop with DRT-1231 on a pin without access point on a net
+# the round did not touch (the clean build's incremental ECO routes did, at
+# SI pins of flops). The nets of that cell are then routed again too, twice;
+# after that the whole block is routed from its guides, as the ECO does.
+set drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64} message]} {
+    break
+  }
+  set log [open $::env(LOG_DIR)/6_eco_timing.log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt > 3 || $message ne "DRT-1231" || $found eq ""} {
+    utl::error FLW 978 "detailed routing stopped: $message"
+  }
+  global_route -start_incremental
+  if {$attempt == 3} {
+    utl::warn FLW 978 "no access point at [lindex $found end] again: every net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    set pin_name [lindex $found end]
+    utl::warn FLW 978 "no access point at $pin_name: the nets of its cell are routed again"
+    foreach iterm [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+}
+eco_route_rounds $drc
+
+# keep-outs off, fill
+eco_keepouts_off
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# the routed result, extracted again
+eco_extract $::env(RESULTS_DIR)/6_eco_timing.spef
+eco_report "routed"
