@@ -17,14 +17,20 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Extracted wires on every routed net; the nets made below get the
 # placement's estimate.
+# The resizer refuses a net edited after the SPEF was read (EST-0104), so
+# each edit round ends with the estimate and the SPEF read again; a net that
+# lost loads keeps its extracted values, which errs on the slow side.
 define_process_corner -ext_model_index 0 X
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc eco_parasitics {spef} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_parasitics $spef
 }
 eco_extract $::env(RESULTS_DIR)/6_eco_clean.spef
 set ::clock_tree_built 1
@@ -33,8 +39,10 @@ source [file join [file dirname [info script]] free_test_inputs.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_worst {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
-  return [expr {$path eq "" ? "none" : [format "%.1f ps" [get_property $path slack]]}]
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  return [expr {[llength $slacks] ? [format "%.1f ps" [tcl::mathfunc::min {*}$slacks]] : "none"}]
 }
 proc eco_report {label} {
   foreach corner $::env(CORNERS) {
@@ -153,15 +161,39 @@ foreach round {1 2} {
     }
     set far [lsort -real -decreasing -index 0 $far]
     if {[llength $sinks] == 1} {
+      # halfway, or as near it as a point off the macros allows, on either
+      # L-shaped path to the load
       set moved [list [lindex $sinks 0]]
-      lassign [[lindex $sinks 0] getAvgXY] found x y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
+      lassign [[lindex $sinks 0] getAvgXY] found load_x load_y
       set input $net
-      if {[eco_on_macro $x $y]} {
-        utl::warn FLW 972 [format "%s drives %.1f ps to one load, and the point halfway lies on a macro" [$inst getName] $worst]
+      set point ""
+      foreach share {0.5 0.4 0.6 0.3 0.7} {
+        set along [expr {$share * (abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+        foreach first {x y} {
+          set leg [expr {$first eq "x" ? abs($load_x - $driver_x) : abs($load_y - $driver_y)}]
+          set step_x [expr {$load_x > $driver_x ? 1 : -1}]
+          set step_y [expr {$load_y > $driver_y ? 1 : -1}]
+          if {$first eq "x"} {
+            set x [expr {$driver_x + $step_x * min($along, $leg)}]
+            set y [expr {$driver_y + $step_y * max(0, $along - $leg)}]
+          } else {
+            set y [expr {$driver_y + $step_y * min($along, $leg)}]
+            set x [expr {$driver_x + $step_x * max(0, $along - $leg)}]
+          }
+          if {![eco_on_macro $x $y]} {
+            set point [list $x $y]
+            break
+          }
+        }
+        if {$point ne ""} {
+          break
+        }
+      }
+      if {$point eq ""} {
+        utl::warn FLW 972 [format "%s drives %.1f ps to one load, and its path lies on a macro" [$inst getName] $worst]
         continue
       }
+      lassign $point x y
     } else {
       set moved [lmap item [lrange $far 0 [expr {[llength $far] / 2 - 1}]] {lindex $item 1}]
       set points [lmap iterm $moved {lrange [$iterm getAvgXY] 1 2}]
@@ -185,8 +217,7 @@ foreach round {1 2} {
     utl::info FLW 973 [format "clkbuf_%s takes %d of %d loads of %s (%.1f ps at the loads, %.1f at its output)" \
       $name [llength $moved] [llength $sinks] [$inst getName] $worst $own]
   }
-  # the edited nets take the placement's estimate
-  repair_design -slew_margin 20
+  eco_parasitics $::env(RESULTS_DIR)/6_eco_clean.spef
   eco_report "clock round $round"
 }
 
