@@ -83,7 +83,8 @@ proc eco_slew {iterm} {
   return [expr {$slew eq "" ? 0.0 : $slew}]
 }
 
-# on a macro or within 3 um of it
+# on a macro or within a margin of it, 3 um unless given; the rows stop 2 um
+# short of the macros
 set ::eco_macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -91,8 +92,8 @@ foreach inst [$block getInsts] {
     lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc eco_on_macro {x y} {
-  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc eco_on_macro {x y {margin 3.0}} {
+  set margin [expr {$margin * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach box $::eco_macro_boxes {
     lassign $box x1 y1 x2 y2
     if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
@@ -180,7 +181,7 @@ foreach round {1 2} {
             set y [expr {$driver_y + $step_y * min($along, $leg)}]
             set x [expr {$driver_x + $step_x * max(0, $along - $leg)}]
           }
-          if {![eco_on_macro $x $y]} {
+          if {![eco_on_macro $x $y 2.5]} {
             set point [list $x $y]
             break
           }
@@ -225,7 +226,9 @@ foreach round {1 2} {
 # The specification's Clocking targets put each SRAM's clock pin from 60 ps
 # ahead of the hub registers' mean to 10 ps behind it, at SS. An SRAM more
 # than 6 ps behind it gets its own clock buffers in SLVT, which has the same
-# footprint: u_sram7 read +14.1 ps on the clean build's ECO result.
+# footprint: u_sram7 read +14.1 ps on the clean build's ECO result. Here
+# both are late arrivals at SS, which put u_sram7 at +28.7 ps on the same
+# database.
 proc eco_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -270,6 +273,8 @@ foreach inst [$block getInsts] {
   utl::info FLW 975 [format "%s clocked %+.1f ps from the mean: %s to SLVT" [$inst getName] $off \
     [expr {[llength $swapped] ? [join $swapped ", "] : "no buffer of its own"}]]
 }
+
+eco_parasitics $::env(RESULTS_DIR)/6_eco_clean.spef
 
 # setup and hold on the extracted values
 # Margins of 8 ps cover the 1 to 2 ps by which this session read sign-off's
