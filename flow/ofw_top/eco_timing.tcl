@@ -67,13 +67,15 @@ global_route -start_incremental
 # Clock slew
 # Sign-off holds every register clock pin to 60 ps at TT, and the
 # specification's Clocking targets hold every clock network pin to 60 ps at
-# TT and 70 at SS. The slew read here is the worst over the three corners
-# (SS), so 65 ps covers both. A clock gate goes up a size. A buffer whose
+# TT and 70 at SS. The slew read here is the worst over the three corners,
+# and where the wire makes the slew it is about the same at SS and TT
+# (63.6 and 61.5 ps at u_intake/beat_data[25] on the clean build's ECO
+# result), so the limit is 58 ps. A clock gate goes up a size. A buffer whose
 # own output edge makes most of the slew goes up a size too; where the wire
 # makes it, a single load gets a repeater halfway, and a leaf the half of
 # its loads farthest from it, on a new buffer of the same size fed from the
 # leaf's own input.
-set slew_limit 65.0
+set slew_limit 58.0
 set bigger {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
             BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
             BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
