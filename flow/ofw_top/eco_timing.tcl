@@ -330,6 +330,24 @@ foreach inst $locked {
 }
 utl::info FLW 977 "[dict size $touched] nets routed again"
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_eco_timing_placed.odb
+
+# The router routes every net that has guides, and the global route leaves
+# guides on all of them: with the old wires still in place its first pass on
+# the clean build's block reached a million violations. So only the nets to
+# be routed keep theirs.
+proc eco_route_only {touched} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $touched [$net getName]]} {
+      incr kept
+    } else {
+      $net clearGuides
+    }
+  }
+  utl::info FLW 977 "guides kept on $kept nets"
+}
+eco_route_only $touched
 
 # The router can stop with DRT-1231 on a pin without access point on a net
 # the round did not touch (the clean build's incremental ECO routes did, at
@@ -361,10 +379,14 @@ for {set attempt 1} {1} {incr attempt} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
       }
     }
   }
   global_route -end_incremental
+  if {$attempt < 3} {
+    eco_route_only $touched
+  }
 }
 eco_route_rounds $drc
 
