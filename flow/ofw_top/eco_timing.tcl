@@ -5,8 +5,8 @@
 # round extracts the routed block and repairs on the extracted values at the
 # three corners: clock slew, the SRAMs' clock window, setup, then hold. On
 # the same database such a session read hold within 1 ps of sign-off's at
-# FF and setup within 2 ps at SS. The changed cells are legalized, their
-# nets routed again, and fill goes in.
+# FF and setup within 2 ps at SS. The changed cells are legalized, the
+# block is routed again from its guides, and fill goes in.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_clean.odb 6_eco_clean.sdc
@@ -310,84 +310,25 @@ set_placement_padding -instances [get_cells [lmap inst $free {$inst getName}]] -
 detailed_placement -max_displacement {50 50}
 check_placement -verbose
 
-# Nets of every changed cell are routed again.
-set touched [dict create]
-foreach inst $free {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The block is routed again from the global route's guides, as the ECO
+# routes it. A route of only the changed nets, with the other wires kept,
+# read 468,000 violations a fifth into its first pass on the clean build's
+# block, with guides on every net and with guides on the changed nets alone
+# (the full route read 2,600 there), and was stopped.
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 977 "[dict size $touched] nets routed again"
 global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/6_eco_timing_placed.odb
-
-# The router routes every net that has guides, and the global route leaves
-# guides on all of them: with the old wires still in place its first pass on
-# the clean build's block reached a million violations. So only the nets to
-# be routed keep theirs.
-proc eco_route_only {touched} {
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $touched [$net getName]]} {
-      incr kept
-    } else {
-      $net clearGuides
-    }
-  }
-  utl::info FLW 977 "guides kept on $kept nets"
+set wires [lmap net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $net getWire
+}]
+foreach wire $wires {
+  odb::dbWire_destroy $wire
 }
-eco_route_only $touched
-
-# The router can stop with DRT-1231 on a pin without access point on a net
-# the round did not touch (the clean build's incremental ECO routes did, at
-# SI pins of flops). The nets of that cell are then routed again too, twice;
-# after that the whole block is routed from its guides, as the ECO does.
+utl::info FLW 977 "[llength $wires] nets routed again"
 set drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64} message]} {
-    break
-  }
-  set log [open $::env(LOG_DIR)/6_eco_timing.log]
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$attempt > 3 || $message ne "DRT-1231" || $found eq ""} {
-    utl::error FLW 978 "detailed routing stopped: $message"
-  }
-  global_route -start_incremental
-  if {$attempt == 3} {
-    utl::warn FLW 978 "no access point at [lindex $found end] again: every net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  } else {
-    set pin_name [lindex $found end]
-    utl::warn FLW 978 "no access point at $pin_name: the nets of its cell are routed again"
-    foreach iterm [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  global_route -end_incremental
-  if {$attempt < 3} {
-    eco_route_only $touched
-  }
-}
+detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64
 eco_route_rounds $drc
 
 # keep-outs off, fill
