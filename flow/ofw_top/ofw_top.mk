@@ -177,10 +177,21 @@ $(TOP_ECO_RESULTS)/6_eco_clean.odb: $(TOP_ECO_RESULTS)/6_eco_routed.odb $(TOP_ST
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/ofw_top/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish
 	test -f $@
 
-# repair on the extracted block, incremental route, keep-outs off, fill
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_clean.odb $(TOP_STAMPS)/eco_timing
-	rm -f $@
+$(TOP_STAMPS)/eco_vt: FORCE
+	@$(call update_stamp,flow/ofw_top/eco_vt.tcl flow/ofw_top/free_test_inputs.tcl constraints/ofw_top_func.sdc)
+
+# repair on the extracted block, full route, keep-outs off, fill; the script
+# writes the flow's 6_1_fill name, which the threshold-voltage round takes
+$(TOP_ECO_RESULTS)/6_eco_timed.odb: $(TOP_ECO_RESULTS)/6_eco_clean.odb $(TOP_STAMPS)/eco_timing
+	rm -f $@ $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_timed.sdc
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $@
+
+# threshold-voltage swaps on the routed block, without routing
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_timed.odb $(TOP_STAMPS)/eco_vt
+	rm -f $@
+	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

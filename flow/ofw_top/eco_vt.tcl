@@ -1,0 +1,159 @@
+# ECO threshold-voltage round on the routed top
+# A full route moves every wire, so the timing round's repair does not hold
+# exactly once routed: on the clean build it left hold at pix_data[57] at
+# -4.9 ps at FF, after +8.4 ps before the route. This round mends what is
+# left without routing: a cell swapped between ASAP7's LVT, RVT and SLVT
+# masters keeps its footprint and pins, so wires and fill stand. Hold gets a
+# slower master on the data path (LVT or SLVT to RVT), then faster clock
+# buffers ahead of the capture register (LVT to SLVT); setup a faster data
+# path cell. A swap that leaves any
+# corner's worst slack below the margin it had is taken back.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_timed.odb 6_eco_timed.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_timed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_timed.spef
+}
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] free_test_inputs.tcl]
+
+# Margins cover the 1 to 2 ps by which such a session read sign-off's slack
+# optimistic.
+set margin 3.0
+
+proc eco_worst {corner side} {
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}]
+}
+proc eco_state {} {
+  set state {}
+  foreach corner $::env(CORNERS) {
+    lappend state [eco_worst $corner max] [eco_worst $corner min]
+  }
+  return $state
+}
+proc eco_report {label} {
+  foreach {corner} $::env(CORNERS) {
+    utl::info FLW 960 [format "%s: %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [eco_worst $corner max] [eco_worst $corner min]]
+  }
+}
+eco_report "extracted"
+
+# other flavour of a master, or "" where the library has none
+proc eco_flavour {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $other]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# A swap stands if no corner's worst setup or hold falls below the margin
+# and below what it was.
+proc eco_try {inst master} {
+  global margin
+  set before [eco_state]
+  set old [$inst getMaster]
+  $inst swapMaster $master
+  foreach was $before now [eco_state] {
+    if {$now < $was && $now < $margin} {
+      $inst swapMaster $old
+      return 0
+    }
+  }
+  utl::info FLW 961 "[$inst getName] from [$old getName] to [$master getName]"
+  return 1
+}
+
+proc eco_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set swaps 0
+foreach round {1 2 3} {
+  set found 0
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      incr found
+      set fixed 0
+      foreach inst [eco_path_cells $path] {
+        foreach from {SL L} {
+          set master [eco_flavour $inst $from R]
+          if {$master ne "" && [eco_try $inst $master]} {
+            incr swaps
+            set fixed 1
+            break
+          }
+        }
+      }
+      if {$fixed} {
+        continue
+      }
+      # the capture register's clock buffers, up to four from its pin
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$endpoint eq "NULL"} {
+        continue
+      }
+      set clock_pin [[$endpoint getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [$clock_pin getNet]
+      for {set level 0} {$level < 4 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+          break
+        }
+        set master [eco_flavour $buffer L SL]
+        if {$master ne "" && [eco_try $buffer $master]} {
+          incr swaps
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      incr found
+      foreach inst [eco_path_cells $path] {
+        foreach {from to} {R L L SL} {
+          set master [eco_flavour $inst $from $to]
+          if {$master ne "" && [eco_try $inst $master]} {
+            incr swaps
+            break
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 962 "round $round: $found paths under $margin ps, $swaps swaps so far"
+  if {$found == 0} {
+    break
+  }
+}
+eco_report "swapped"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
