@@ -76,30 +76,40 @@ proc eco_try {inst master} {
   return 1
 }
 
-proc eco_path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+# A path's endpoint and the names of the cells on its data side; read before
+# any swap, since a swap retimes the design and leaves the paths found
+# before it stale.
+proc eco_paths {corner side} {
+  global margin
+  set found {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend cells [$inst getName]
+      }
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend cells $inst
-    }
+    lappend found [list [get_full_name [get_property $path endpoint]] $cells]
   }
-  return $cells
+  return $found
 }
 
 set swaps 0
 foreach round {1 2 3} {
   set found 0
   foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-                    -group_path_count 100 -endpoint_path_count 1] {
+    foreach item [eco_paths $corner min] {
+      lassign $item endpoint_name cells
       incr found
       set fixed 0
-      foreach inst [eco_path_cells $path] {
+      foreach name $cells {
+        set inst [$block findInst $name]
         foreach from {SL L} {
           set master [eco_flavour $inst $from R]
           if {$master ne "" && [eco_try $inst $master]} {
@@ -113,8 +123,8 @@ foreach round {1 2 3} {
         continue
       }
       # the capture register's clock buffers, up to four from its pin
-      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
-      if {$endpoint eq "NULL"} {
+      set endpoint [sta::sta_to_db_pin [get_pins -quiet $endpoint_name]]
+      if {$endpoint eq "NULL" || $endpoint eq ""} {
         continue
       }
       set clock_pin [[$endpoint getInst] findITerm CLK]
@@ -134,10 +144,11 @@ foreach round {1 2 3} {
         set net [[$buffer findITerm A] getNet]
       }
     }
-    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $margin \
-                    -group_path_count 100 -endpoint_path_count 1] {
+    foreach item [eco_paths $corner max] {
+      lassign $item endpoint_name cells
       incr found
-      foreach inst [eco_path_cells $path] {
+      foreach name $cells {
+        set inst [$block findInst $name]
         foreach {from to} {R L L SL} {
           set master [eco_flavour $inst $from $to]
           if {$master ne "" && [eco_try $inst $master]} {
