@@ -11,7 +11,7 @@ CI_OPENROAD = openroad -no_init -no_splash -threads $(CI_THREADS) -exit
 # rewrites the full flow's placement under its clock tree and routing.
 ci:
 	$(MAKE) --no-print-directory -j 8 TILE_WORK=$(CI_WORK)/ofw_tile FOUR_STATE_WORK=$(CI_WORK)/four_state \
-		ci-function-tile ci-function-top four-state four-state-bad ci-layout
+		ci-function-tile ci-function-top four-state four-state-bad ci-layout def-stubs-test def-stubs-test-bad
 
 ci-function-tile:
 	$(CI_SIGNOFF) signoff/ofw_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_WORK)/function_tile
@@ -64,3 +64,18 @@ $(CI_TOP_RESULTS)/1_synth.odb: $(CI_TILE_VIEW_FILES) $(CI_TOP_WORK)/outline.mk $
 ci-early-top: $(CI_TOP_RESULTS)/1_synth.odb
 	$(CI_SIGNOFF) signoff/ofw_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(CI_TOP_RESULTS)/1_2_yosys.v \
 		--out $(CI_WORK)/early_top
+
+# The DEF stub filter of the block's GDS step on a small case: one stub
+# dropped, and the stubs that carry a via, follow a first point or an
+# unextended point, or are longer than the half width kept. The bad case
+# compares against the input itself and must fail.
+.PHONY: def-stubs-test def-stubs-test-bad
+
+def_stubs_run = mkdir -p $(CI_WORK)/def_stubs && cp tests/cases/def_stubs.def $(CI_WORK)/def_stubs/$(1).def && \
+	python3 flow/ofw_top/def_stubs.py $(CI_WORK)/def_stubs/$(1).def && diff -u $(2) $(CI_WORK)/def_stubs/$(1).def
+
+def-stubs-test:
+	$(call def_stubs_run,good,tests/cases/def_stubs_expected.def)
+
+def-stubs-test-bad:
+	! { $(call def_stubs_run,bad,tests/cases/def_stubs.def); }

@@ -194,8 +194,14 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_timed.odb $(TOP_STAMPS
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	test -f $@
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+$(TOP_STAMPS)/eco_gds: FORCE
+	@$(call update_stamp,flow/ofw_top/def_stubs.py)
+
+# The DEF loses the router's zero-extension stubs before it is streamed to
+# GDS (flow/ofw_top/def_stubs.py says why).
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_STAMPS)/eco_gds
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	python3 flow/ofw_top/def_stubs.py $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # picture of the routed top
