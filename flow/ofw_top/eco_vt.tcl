@@ -14,11 +14,12 @@ load_design 6_eco_timed.odb 6_eco_timed.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_timed.spef
+# The timing round's extraction of this database, made after it was
+# written. An extraction here would drop the router's patches from the
+# database this round writes: sign-off's routing check then read 14,826 M2
+# minimum-area misses. A swap moves no wire, so the values stand.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_timed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_timing.spef
 }
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

@@ -188,7 +188,8 @@ $(TOP_ECO_RESULTS)/6_eco_timed.odb: $(TOP_ECO_RESULTS)/6_eco_clean.odb $(TOP_STA
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_timed.sdc
 	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $@
 
-# threshold-voltage swaps on the routed block, without routing
+# threshold-voltage swaps on the routed block, without routing, timed with
+# the timing round's extraction of it
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_timed.odb $(TOP_STAMPS)/eco_vt
 	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_CORNERS) run RUN_SCRIPT=flow/ofw_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
