@@ -632,6 +632,25 @@ buffers. The changed cells are legalized, and the whole block is routed
 again from the global route's guides, with M2 and M3 kept 108 nm off each
 SRAM's outline.
 
+The ECO's new clock nets are timed from estimates, so a timing round
+(``flow/ofw_top/eco_timing.tcl``) follows on the extracted block, at SS, TT
+and FF:
+
+#. A clock net with a load over 58 ps at any corner: a clock gate, or a
+   buffer whose own edge makes the slew, goes up a size; otherwise a single
+   load gets a repeater near halfway off the macros, and a leaf gives its
+   farther half of loads to a new buffer fed from its own input.
+#. An SRAM clocked more than 6 ps after the hub's mean (late arrivals at
+   SS) gets its own clock buffers in SLVT.
+#. Setup, then hold, are repaired with margins of 8 ps, and the block is
+   routed again from its guides.
+
+A threshold-voltage round (``flow/ofw_top/eco_vt.tcl``) then mends what
+that route leaves by swapping cells between LVT, RVT and SLVT masters,
+which share footprints, so no wire moves: a slower data path or faster
+capture clock buffers for hold, a faster data path for setup, each swap
+kept only if no corner's worst slack falls below 3 ps.
+
 The targets below are measured on the final layout by
 ``scripts/check_clock_tree.tcl`` (``make top-check-clock``). Sign-off's own
 limits are the 60 ps of clock slew at TT and the 50 ps of port skew.

@@ -73,8 +73,22 @@ The build did not run in one piece:
    DRC and mutants were stopped unfinished at 01:58.
    The project's own checks stopped at the clock tree check again and were
    run again with ``make -k`` by hand.
+#. Commits 89ea545 to ed5b60e add the ECO's timing round
+   (``flow/ofw_top/eco_timing.tcl``), its threshold-voltage round
+   (``flow/ofw_top/eco_vt.tcl``) and the DEF stub filter of the block's GDS
+   rule. They ran in the third folder of step 8 on its ECO result
+   (``runs/top_eco.rst``): the timing round from 03:38 to 05:25 (after
+   three starts that stopped early: two on script errors, one on an
+   incremental route that read 468,000 violations), the threshold-voltage
+   round at 05:30, the flow's report and GDS at 05:45 and, with the stub
+   filter, again at 06:27. The timing round's database was renamed by hand
+   to ``6_eco_timed.odb`` when its make rule took that name, since its
+   script had not changed. The tile's sign-off passed again at 04:50
+   (commit 90bc2ca). A fresh clone of commit 11b3bd8, started at 02:15 to
+   be the single clean build, was stopped at 03:18 in its block's placement:
+   its layout and two more ECO routes could not end within the session.
 
-Between the steps only the ECO script and its make rule changed. Every
+Between the steps only the ECO scripts and their make rules changed. Every
 other stage's stamp holds the digests of its inputs, so nothing before the
 ECO was built twice.
 
@@ -105,6 +119,8 @@ block, global route        13.2
 block, detailed route      83.0      shared the machine with a second
                                      route from 14:02 to 14:31
 block, final and GDS       6.2
+block, ECO timing round    107       step 9, detailed route 94.8
+block, ECO VT round        5         step 9
 tile, sign-off             39        step 2, beside the block's route
 tile, sign-off, release    29        ``--release``, beside the ECO
 =========================  ========  =============================

@@ -10,10 +10,13 @@ tree and the data paths and legalizes only the cells it added or changed.
 Its first runs destroyed the wires of the nets they touched and routed
 those again; the script now routes the whole block again from the global
 route's guides, with keep-outs around the SRAMs, and writes
-``6_eco_routed.odb``. A second stage, ``flow/ofw_top/eco_finish.tcl``,
-routes again the nets of any violation left (twice at most), takes the
-keep-outs off and fills. The flow's report and GDS follow, and the result
-is the database that is signed off and handed off.
+``6_eco_routed.odb``. ``flow/ofw_top/eco_finish.tcl`` routes again the
+nets of any violation left (twice at most). A timing round,
+``flow/ofw_top/eco_timing.tcl``, then repairs on the extracted block and
+routes it again, takes the keep-outs off and fills; a threshold-voltage
+round, ``flow/ofw_top/eco_vt.tcl``, mends what that route leaves without
+routing. The flow's report and GDS follow, and the result is the database
+that is signed off and handed off.
 
 Runs
 ====
@@ -275,3 +278,157 @@ electrical check and the port skew, and what is left is:
 
 No run has tried a fix for these.
 
+Timing round on the extracted block
+===================================
+
+The ECO times the nets it makes (port leaves, feed repeaters, hold
+buffers) from the placement's estimate. On the clean build its hold repair
+saw ``pix_data[12]`` met with its 20 ps margin, and sign-off read -27.4 ps
+at FF on the routed result. A session that extracts the routed ECO result
+with the flow's OpenRCX rules and times it with the block's SDC at the
+three corners read it as sign-off does:
+
+============================  ===========  ==============  ==========
+slack on the ECO's result     extracted    sign-off        difference
+============================  ===========  ==============  ==========
+setup, SS (``pix_sof``)       -12.1 ps     -13.8 ps        1.7 ps
+hold, SS                      -7.6 ps      -9.7 ps         2.1 ps
+hold, TT                      -21.0 ps     -22.0 ps        1.0 ps
+hold, FF (``pix_data[12]``)   -26.6 ps     -27.4 ps        0.8 ps
+============================  ===========  ==============  ==========
+
+Sign-off's input budgets count from the register nearest the mean clock
+arrival at each corner (``at_mean_arrival``), u_ref_window's
+``g_position[6].row[121]`` at FF, 0.3156 ns; ``u_intake/beat_data[12]``
+is clocked at 0.3897 ns there, through the ECO's port leaf
+``clkbuf_eco_port_3`` (22 registers, 18.5 fF).
+
+So a third stage, ``flow/ofw_top/eco_timing.tcl``, runs on the ECO's
+routed database (``6_eco_clean.odb``, after ``eco_finish.tcl``'s violation
+rounds). It extracts the block, and repairs on the extracted values at SS,
+TT and FF:
+
+* clock slew over 58 ps at any corner: a clock gate or a buffer whose own
+  edge makes the slew goes up a size; where the wire makes it, a single
+  load gets a repeater near halfway off the macros, and a leaf gives its
+  farther half to a new buffer of its size fed from its own input. The
+  limit is 58 ps because wire-made slews read about the same at SS and TT
+  (63.6 and 61.5 ps at ``u_intake/beat_data[25]/CLK``), and a first limit
+  of 65 ps left the five register clock pins over sign-off's 60 ps at TT;
+* an SRAM clocked more than 6 ps after the hub registers' mean (late
+  arrivals at SS) gets its own clock buffers in SLVT, which has the same
+  footprint;
+* setup, then hold (twice, with slew repair between), with margins of 8 ps.
+
+Then it legalizes the changed cells and routes the block again from the
+global route's guides, as the ECO does. A route of the changed nets alone,
+with the other wires kept, was tried twice and stopped: a fifth into its
+first pass it read 467,956 violations, once with the global route's guides
+on every net and once with guides on the 176 changed nets alone, where the
+full route reads about 2,600.
+
+The round ran on the clean build's ECO result (script of commit 90bc2ca,
+from 03:38; ``6_eco_timing.log``): the clock gate ``u_intake/u_high_gate``
+went from ICGx1 to ICGx2 (85.2 ps at its loads), ``delaybuf_74_core_clk``
+up a size, four feeds took a repeater and two leaves gave half their loads
+to a new buffer; u_sram7's three own clock buffers went to SLVT; the setup
+repair resized two cells, and the hold repair put in 52 buffers. The route
+of 39,411 nets ended with no violation after 94.8 minutes.
+
+=======================  ============  =============  ==============
+slack, this session      extracted     repaired       routed again
+=======================  ============  =============  ==============
+setup, SS                -12.1 ps      +11.2 ps       +12.7 ps
+hold, SS                 -7.6 ps       +43.0 ps       +27.4 ps
+hold, TT                 -21.0 ps      +22.3 ps       +9.6 ps
+hold, FF                 -26.6 ps      +8.4 ps        -4.9 ps
+=======================  ============  =============  ==============
+
+The full route moved every wire again, and three port registers missed
+hold at FF: ``u_intake/beat_data[57]`` by 4.9 ps, ``[19]`` and ``[12]``
+by less than 1 ps.
+
+Threshold-voltage round
+=======================
+
+A cell swapped between ASAP7's LVT, RVT and SLVT masters keeps its
+footprint and pins, so the wires and the fill stand and no route is needed.
+``flow/ofw_top/eco_vt.tcl`` extracts the block, and for each path under a
+margin of 3 ps gives hold a slower data path (LVT or SLVT to RVT) and then
+faster clock buffers ahead of the capture register (LVT to SLVT, up to four
+from its pin), and setup a faster data path; a swap that leaves any
+corner's worst setup or hold below the margin and below what it was is
+taken back. On the timing round's result (``6_eco_vt.log``) it swapped
+nine port input buffers to RVT and five clock buffers of
+``u_intake/beat_clk`` and its port leaves to SLVT:
+
+=======================  ============  ============
+slack, this session      before        after
+=======================  ============  ============
+setup, SS                +12.7 ps      +12.7 ps
+hold, SS                 +27.4 ps      +41.0 ps
+hold, TT                 +9.6 ps       +20.7 ps
+hold, FF                 -4.9 ps       +1.9 ps
+=======================  ============  ============
+
+Its first start crashed in OpenSTA on a path found before a swap; the
+script reads the paths into names before it swaps.
+
+GDS: zero-extension stubs
+=========================
+
+Sign-off of that result failed one LVS item:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS:
+           on M2 at 200.634 87.633 um, on M2 at 128.814 97.047 um, ... and 8 more
+
+At each point the router had ended a wire with a stub a few nm long and no
+extension, e.g. on ``u_ref_window/_04262_``
+``( 200640 * ) ( 200637 * 0 )``. The database draws the segment before it
+with its 9 nm extension (to x = 200.631) and the stub inside that; KLayout
+streams the two as one path ending at x = 200.637 with no extension (read
+from the GDS: M2 from 200.637 to 200.898 um). The block's GDS rule now runs
+``flow/ofw_top/def_stubs.py`` on the DEF between the flow's report and its
+GDS step: a stub shorter than the half width, after a point with the usual
+extension, that ends its statement is dropped, so both readings end the
+wire at 200.631. It dropped the 13 stubs of the report, and
+``signoff run --only lvs`` on a GDS so made passed (7 of 7). A small DEF
+case (``tests/cases/def_stubs.def``) runs in CI with a bad case.
+
+Sign-off of the threshold-voltage round's result
+================================================
+
+``signoff run signoff/ofw_top.toml`` on that result (GDS with the stub
+filter, from 06:28, commit ed5b60e; stopped at 07:17 in its DRC):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  routing      5 of 18 items passed
+           fail rules/Min_Area/M2: 14826 in .../routing/violations.txt: ahb_haddr[0] at 168.669 77.031 um, ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The threshold-voltage round had extracted the block in the session that
+writes its database, and the extraction drops the router's patches, so the
+database and GDS lost every minimum-area patch of the timing round's route.
+Commit e0ec9fb times that round with the timing round's SPEF, extracted
+after the timing round wrote its database; a swap moves no wire, so those
+values stand. The round then writes the same cells with the patches kept.
+
+The project's own checks on that result, which the patches do not touch
+(same cells, placement and netlist): floorplan and placement of both levels,
+SLVT share (tile 17.8%, hub 19.9%), hub latency (14 cycles), scan shift of
+the tile and of the block (9 chains), and flat timing (setup +20.4 ps at SS,
+hold +1.9 ps at FF, crossings +715.6 ps) pass. The clock tree check fails
+two targets: u_tile6's registers at +68.6 ps from the hub's mean (window
+60), since the timing round's repeater on its feed added a stage in front of
+the ECO's four delay buffers, and the clock input buffer ``wire11257/A`` at
+87.5 ps at SS and 60.8 ps at TT (targets 70 and 60).
