@@ -307,15 +307,15 @@ of the block on those layers comes nearer a real SRAM's edge.
 What was run
 ============
 
-``make handoff`` and ``make handoff-check`` on the routed block and tile
+``make handoff`` and ``make handoff-check`` on the final block (the ECO's
+result, through its threshold-voltage round, commit e0ec9fb) and the tile
 wrote every view. ``make handoff-liberty`` found the models in agreement
-with sign-off at every port to within 0.49 ps at the block and 0.28 ps at
+with sign-off at every port to within 0.43 ps at the block and 0.28 ps at
 the tile (788 and 1,308 port checks), and its bad input failed. The
 integration check passed: the stand-in of 170.262 x 193.455 um sits in the
 upper right quarter of the 340.524 x 386.91 um box, 0.045 um above the
 band, with 177 bottom and 37 notch pins on their edges, and the GDS holds
 no mask shape in the quarter. Each bad input failed.
 
-Not run: a chip-level placement, route, LVS or DRC, the ECO stage's result
-(not the hand-off database), and timing of the models in a timer other than
-OpenSTA.
+Not run: a chip-level placement, route, LVS or DRC, and timing of the
+models in a timer other than OpenSTA.

@@ -396,7 +396,10 @@ GDS step: a stub shorter than the half width, after a point with the usual
 extension, that ends its statement is dropped, so both readings end the
 wire at 200.631. It dropped the 13 stubs of the report, and
 ``signoff run --only lvs`` on a GDS so made passed (7 of 7). A small DEF
-case (``tests/cases/def_stubs.def``) runs in CI with a bad case.
+case (``tests/cases/def_stubs.def``) runs in CI with a bad case. On the
+database of commit e0ec9fb below, whose patches are kept, it found no stub
+to drop: the stubs were left where the extraction had dropped the
+patches.
 
 Sign-off of the threshold-voltage round's result
 ================================================
