@@ -2,9 +2,10 @@
 Release 1.0, clean build
 =========================
 
-Release 1.0 was not made: the block has no database that passes sign-off.
-This record gives the clean build that was to be the release, as far as it
-went.
+Release 1.0 was not made. The block's final database passes sign-off, but
+it is not from one clean build, and two of the project's own targets are
+open. This record gives the clean build that was to be the release, as far
+as it went, and the steps that finished the block on a copy of it.
 
 The build is a clean clone of the repository in a folder of its own, with an
 empty ``build/``, built with ``make signoff`` on 15 cores: the tile at four
@@ -81,7 +82,11 @@ The build did not run in one piece:
    three starts that stopped early: two on script errors, one on an
    incremental route that read 468,000 violations), the threshold-voltage
    round at 05:30, the flow's report and GDS at 05:45 and, with the stub
-   filter, again at 06:27. The timing round's database was renamed by hand
+   filter, again at 06:27. Sign-off of that result failed ``routing``:
+   the round's extraction had dropped the router's patches. Commit e0ec9fb
+   reads the timing round's SPEF instead; the round, the report and the GDS
+   ran again from 07:17 to 07:30, and ``signoff run`` on the result gave
+   SIGNOFF PASS at 08:20. The timing round's database was renamed by hand
    to ``6_eco_timed.odb`` when its make rule took that name, since its
    script had not changed. The tile's sign-off passed again at 04:50
    (commit 90bc2ca). A fresh clone of commit 11b3bd8, started at 02:15 to
@@ -134,6 +139,9 @@ Verdicts
    ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_top    step 7 (ECO script of 60810d8): FAIL slack, clocks, electrical; stopped in drc, mutants not run
    ofw_top    step 8 (ECO script of 285b48c): FAIL slack, clocks; drc and mutants stopped unfinished
+   ofw_tile   step 9 (commit 90bc2ca): SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_top    step 9 (threshold-voltage round of 02e5683): FAIL routing (patches dropped); stopped in drc
+   ofw_top    step 9 (commit e0ec9fb): SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's figures equal those in ``runs/signoff.csv``: setup +34.57 ps at
 SS, hold +19.19 ps at FF, 11.09 mW, 3,349.2 um2 of cells.

@@ -50,5 +50,6 @@ top ECO, clean, 285b48c      ofw_top    sign-off     -13.8   -35.9     -27.4    
 top timing round, extracted  ofw_top    ECO          -12.1   0         -26.6      n/a       n/a    n/a      top_eco.rst
 top timing round, routed     ofw_top    ECO route    +12.7   0         -4.9       n/a       0      n/a      top_eco.rst
 top threshold-voltage round  ofw_top    final        +12.7   0         +1.9       n/a       0      n/a      top_eco.rst
-top threshold-voltage round  ofw_top    sign-off     +12.7   0         +1.9       n/a       fail   n/a      top_eco.rst
+top threshold-voltage round  ofw_top    sign-off     +13.0   0         +1.9       n/a       stop   n/a      top_eco.rst
+top final block, e0ec9fb     ofw_top    sign-off     +13.0   0         +1.9       n/a       0      n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -435,3 +435,49 @@ two targets: u_tile6's registers at +68.6 ps from the hub's mean (window
 60), since the timing round's repeater on its feed added a stage in front of
 the ECO's four delay buffers, and the clock input buffer ``wire11257/A`` at
 87.5 ps at SS and 60.8 ps at TT (targets 70 and 60).
+
+Final block, commit e0ec9fb
+===========================
+
+The threshold-voltage round of commit e0ec9fb wrote the same 14 swaps with
+the timing round's patches kept; the flow's report and GDS followed
+(``def_stubs.py`` found no stub). ``signoff run signoff/ofw_top.toml -j 8``
+on it, from 07:30 to 08:20 (``build/signoff/ofw_top/report.json`` of the
+third folder):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2994 s
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==============================  ==========================================
+figure                          final block
+==============================  ==========================================
+setup, SS                       +13.0 ps
+hold, SS / TT / FF              +41.0 / +20.7 / +1.9 ps
+IR drop                         1.02% VDD, 0.96% VSS
+power at the workload           167.9 mW, 142.1 of it in the SRAMs
+DRC / router violations         0 / 0
+die                             340.524 x 386.91 um, 131,752 um2
+hold buffers (flow's report)    4,616
+==============================  ==========================================
+
+The project's own checks on it: floorplan and placement of both levels,
+SLVT share (tile 17.8%, hub 19.9%), hub latency (14 cycles), scan shift of
+the tile and of the block (9 chains), flat timing (setup +20.4 ps at SS,
+hold +1.9 ps at FF), the hand-off views with the Liberty check (0.43 ps at
+the block) and the integration check, and the four-state run pass, and
+every bad input fails. The clock tree check fails the two targets above
+(u_tile6 at +68.6 ps, the clock input buffer at 87.5 ps at SS and 60.8 ps
+at TT). The clock tree, flat timing, SLVT and final floorplan checks ran
+again on this block; the others ran on the previous result, whose cells,
+placement and netlist are the same.
