@@ -1,5 +1,7 @@
 # ofw_tile, functional mode (ps, fF)
 
+# the sign-off command's port-budget helper (at_mean_arrival): budgets
+# count from this layout's mean clock arrival
 source /opt/signoff/sdc.tcl
 
 # core clock
@@ -19,6 +21,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
+# Until the chip's own are known: a BUFx2, the smallest buffer the flow may
+# use, drives each input, and each output sees 10 fF, about an input pin
+# and 50 um of wire.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 

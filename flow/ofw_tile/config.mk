@@ -8,6 +8,9 @@ export DESIGN_NICKNAME = ofw_tile
 TILE_NUM_DX ?= 20
 TILE_SCRIPTS = flow/ofw_tile
 
+# Threads, fixed so that runs compare: eight for synthesis to placement,
+# and the Makefile's four (TILE_THREADS) from the clock tree on, so that the
+# tile's route leaves the block's eight beside it on 15 cores.
 export NUM_CORES = 8
 
 # timing corners after synthesis

@@ -1,5 +1,7 @@
 # ofw_tile placement settings
 
+# Target density of the global placer: the tile at 52% utilization routed
+# clean with it (runs/tile_route_dx20.rst).
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -6,6 +6,8 @@ export DESIGN_NICKNAME = ofw_top
 
 export TOP_SCRIPTS = flow/ofw_top
 
+# Eight threads, fixed so that runs compare; two such runs share the
+# machine's 15 cores.
 export NUM_CORES = 8
 
 # hardened tile and SRAM views

@@ -14,6 +14,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 export TOP_SDC = constraints/ofw_top_func.sdc
 
-# The SRAM inputs need about 50 ps of hold at every corner, and extraction
-# takes some 10 ps of the margin back.
+# Hold is repaired to 20 ps at the tree. In the block's routed runs it lost
+# 18 to 22 ps from global routing to sign-off (+19.3 to +1.6 and +17.2 to
+# -5.1 ps, runs/runs.rst); the ECO repairs what is left.
 export HOLD_SLACK_MARGIN = 20

@@ -8,6 +8,8 @@ export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/free_test_inputs.tcl
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
+# Rows stop 2 um short of the tiles and SRAMs, so that no cell sits under
+# the wires that reach the pins on their edges.
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl

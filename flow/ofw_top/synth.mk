@@ -15,7 +15,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Same adder mapping as the tile: the generic ABC pass makes slow adders here.
+# No adder map and no ABC pass: Yosys's own mapping, as in the tile's first
+# trials (runs/tile_synthesis_trials.rst). The tile keeps the platform's
+# map, for its area and SLVT share; the hub was not tried with that map.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
