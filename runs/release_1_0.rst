@@ -86,7 +86,7 @@ The build did not run in one piece:
    the round's extraction had dropped the router's patches. Commit e0ec9fb
    reads the timing round's SPEF instead; the round, the report and the GDS
    ran again from 07:17 to 07:30, and ``signoff run`` on the result gave
-   SIGNOFF PASS at 08:20. The timing round's database was renamed by hand
+   SIGNOFF PASS at 08:20, and ``signoff run --release`` at 09:12. The timing round's database was renamed by hand
    to ``6_eco_timed.odb`` when its make rule took that name, since its
    script had not changed. The tile's sign-off passed again at 04:50
    (commit 90bc2ca). A fresh clone of commit 11b3bd8, started at 02:15 to
@@ -142,6 +142,7 @@ Verdicts
    ofw_tile   step 9 (commit 90bc2ca): SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_top    step 9 (threshold-voltage round of 02e5683): FAIL routing (patches dropped); stopped in drc
    ofw_top    step 9 (commit e0ec9fb): SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ofw_top    step 9 (commit e0ec9fb), --release: SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's figures equal those in ``runs/signoff.csv``: setup +34.57 ps at
 SS, hold +19.19 ps at FF, 11.09 mW, 3,349.2 um2 of cells.

@@ -459,6 +459,9 @@ third folder):
    PASS  goals        2 of 2 items passed
    SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+``signoff run --release`` on the same block (own ``--out``, from 08:21 to
+09:12) gave the same verdict, 30 passed.
+
 ==============================  ==========================================
 figure                          final block
 ==============================  ==========================================
