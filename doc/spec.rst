@@ -647,8 +647,10 @@ and FF:
 
 A threshold-voltage round (``flow/ofw_top/eco_vt.tcl``) then mends what
 that route leaves by swapping cells between LVT, RVT and SLVT masters,
-which share footprints, so no wire moves: a slower data path or faster
-capture clock buffers for hold, a faster data path for setup, each swap
+which share footprints, so no wire moves. A tile whose registers are more
+than 45 ps behind the hub's mean at SS first gets the clock buffers that
+drive it alone in SLVT, from its pin back. Then a slower data path or faster
+capture clock buffers for hold, a faster data path for setup. Each swap is
 kept only if no corner's worst slack falls below 3 ps.
 
 The targets below are measured on the final layout by

@@ -13,6 +13,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source [file join [file dirname [info script]] free_test_inputs.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 # Without the flow's list the hold repair took HB4xp67 cells, which took
 # 150 ps at SS on one port path and drove a tile's wire to the hub at 455 ps.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -374,15 +375,8 @@ set port_pins {}
 set other_pins {}
 set sum 0.0
 set count 0
-foreach pin [all_registers -clock_pins] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1 || [get_property $clocks full_name] ne "core_clk"} {
-    continue
-  }
+foreach pin [eco_hub_clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
   set sum [expr {$sum + [eco_arrival $iterm]}]
   incr count
   if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {

@@ -6,8 +6,8 @@
 # masters keeps its footprint and pins, so wires and fill stand. Hold gets a
 # slower master on the data path (LVT or SLVT to RVT), then faster clock
 # buffers ahead of the capture register (LVT to SLVT); setup a faster data
-# path cell. A swap that leaves any
-# corner's worst slack below the margin it had is taken back.
+# path cell. Tiles clocked late get faster clock buffers first. A swap that
+# leaves any corner's worst slack below the margin it had is taken back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_timed.odb 6_eco_timed.sdc
@@ -24,6 +24,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 source [file join [file dirname [info script]] free_test_inputs.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 # Margins cover the 1 to 2 ps by which such a session read sign-off's slack
 # optimistic.
@@ -75,6 +76,69 @@ proc eco_try {inst master} {
   }
   utl::info FLW 961 "[$inst getName] from [$old getName] to [$master getName]"
   return 1
+}
+
+# Tiles clocked late
+# The specification's Clocking targets hold a tile's registers within 60 ps
+# of the hub registers' mean at SS, counted as the check does: midway
+# between early and late arrival, plus the midway of the view's insertion.
+# On the final block of commit e0ec9fb u_tile6 read +68.6 ps, since the
+# timing round's repeater on its feed came ahead of the ECO's four delay
+# buffers. A tile more than 45 ps behind gets the buffers that clock it
+# alone in SLVT, from its pin back, until it is within 45 ps. Arrivals
+# here are late ones at SS (the latest of all corners); divided by the
+# SDC's late derate they read about 4 ps under the check's midway ones,
+# hence the 15 ps below the target.
+set late_derate 1.05
+set sum 0.0
+set count 0
+foreach pin [eco_hub_clock_pins] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean [expr {$sum / $count / $late_derate}]
+set view [open $::env(TILE_SLOW_LIB)]
+set text [read $view]
+close $view
+set tile_inside 0.0
+foreach side {min max} {
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $side]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 963 "$::env(TILE_SLOW_LIB) gives no ${side}_clock_tree_path arc"
+  }
+  set tile_inside [expr {$tile_inside + $value / 2.0}]
+}
+proc eco_tile_offset {inst} {
+  global late_derate tile_inside mean
+  set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+  return [expr {$arrival / $late_derate + $tile_inside - $mean}]
+}
+utl::info FLW 964 [format "mean core_clk arrival of %d hub registers %.1f ps, tile insertion %.1f ps" $count $mean $tile_inside]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ofw_tile"} {
+    continue
+  }
+  set offset [eco_tile_offset $inst]
+  utl::info FLW 966 [format "%s registers at %+.1f ps from the mean" [$inst getName] $offset]
+  if {$offset <= 45.0} {
+    continue
+  }
+  set net [[$inst findITerm core_clk] getNet]
+  set swapped {}
+  while {$offset > 45.0 && [llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set master [eco_flavour $buffer L SL]
+    if {$master ne "" && [eco_try $buffer $master]} {
+      lappend swapped [$buffer getName]
+      set offset [eco_tile_offset $inst]
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  utl::info FLW 965 [format "%s registers at %+.1f ps from the mean after %s" [$inst getName] $offset \
+    [expr {[llength $swapped] ? [join $swapped ", "] : "no swap"}]]
 }
 
 # A path's endpoint and the names of the cells on its data side; read before

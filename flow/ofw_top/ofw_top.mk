@@ -143,7 +143,7 @@ top-check-final: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/settings.tcl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/eco: FORCE
-	@$(call update_stamp,flow/ofw_top/eco.tcl flow/ofw_top/sram_keepout.tcl flow/ofw_top/free_test_inputs.tcl \
+	@$(call update_stamp,flow/ofw_top/eco.tcl flow/ofw_top/eco_clock.tcl flow/ofw_top/sram_keepout.tcl flow/ofw_top/free_test_inputs.tcl \
 		flow/ofw_top/route_layers.tcl constraints/ofw_top_func.sdc)
 
 $(TOP_STAMPS)/eco_finish: FORCE
@@ -178,7 +178,7 @@ $(TOP_ECO_RESULTS)/6_eco_clean.odb: $(TOP_ECO_RESULTS)/6_eco_routed.odb $(TOP_ST
 	test -f $@
 
 $(TOP_STAMPS)/eco_vt: FORCE
-	@$(call update_stamp,flow/ofw_top/eco_vt.tcl flow/ofw_top/free_test_inputs.tcl constraints/ofw_top_func.sdc)
+	@$(call update_stamp,flow/ofw_top/eco_vt.tcl flow/ofw_top/eco_clock.tcl flow/ofw_top/free_test_inputs.tcl constraints/ofw_top_func.sdc)
 
 # repair on the extracted block, full route, keep-outs off, fill; the script
 # writes the flow's 6_1_fill name, which the threshold-voltage round takes
