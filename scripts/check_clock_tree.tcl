@@ -137,7 +137,6 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}
 if {$corner ni {slow typical}} {
   stop "CHECK_CORNER must be slow or typical, not '$corner'"
 }
-set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT} $corner]
 set inputs [dict create \
   database CHECK_ODB parasitics CHECK_SPEF constraints CHECK_SDC tile_view CHECK_TILE_LIB]
@@ -151,24 +150,12 @@ foreach {role variable} $inputs {
   }
   set path($role) $file
 }
-set path(sram_view) $platform/lib/NLDM/fakeram_256x128.lib
 puts "check_clock_tree: $clock at $corner ($process), $path(database), $path(parasitics), $path(tile_view)"
 
 # timing session of one corner, with the libraries the views are made from
+source [file join [file dirname [info script]] top_session.tcl]
 if {[catch {
-  foreach vt {RVT LVT SLVT} {
-    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
-    }
-  }
-  read_liberty $path(tile_view)
-  read_liberty $path(sram_view)
-  read_db $path(database)
-  read_spef $path(parasitics)
-  # The constraints pick their port reference register from the built tree.
-  set ::clock_tree_built 1
-  read_sdc $path(constraints)
-  set_propagated_clock [all_clocks]
+  read_top_session $process $path(database) $path(parasitics) $path(constraints) $path(tile_view)
 } message]} {
   stop "the timing session could not be set up: $message"
 }

@@ -2,19 +2,8 @@
 # latest leaf, each feeding the next, so that the registers of the last one
 # arrive some five buffer delays after every other hub register
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
-  }
-}
-read_liberty $::env(TILE_LIB)
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_db $::env(IN_ODB)
-read_spef $::env(IN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(IN_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. .. scripts top_session.tcl]
+read_top_session SS $::env(IN_ODB) $::env(IN_SPEF) $::env(IN_SDC) $::env(TILE_LIB)
 
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
