@@ -16,10 +16,10 @@ How they are made is in the hand-off document (*Nowcast-OFW hand-off
 views*). The chip needs the block's files. The tile's serve flat timing and
 checks of the block's netlist, which instantiates ``ofw_tile``.
 
-The figures come from the routed block of ``runs/top_route_quarter.rst``
-and its sign-off run, which is SIGNOFF OPEN: three items are not met (data
-slew at SS, the port registers' clock skew and the clock slew at TT), and
-the README lists them.
+The figures come from the final block, the ECO's result through its
+threshold-voltage round at commit e0ec9fb (``runs/top_eco.rst``), on which
+the sign-off command gives SIGNOFF PASS, and from its hand-off views. The
+README lists the project's own targets that are still open.
 
 Placement
 =========
@@ -92,22 +92,22 @@ Every signal pin is on M5 or M7 at the bottom edge or on the lower side of
 the notch, the top edge of the hub band to the right of the L's corner. The
 table below is generated from the hand-off LEF by
 ``scripts/handoff_pin_table.tcl`` (``make handoff-pin-table``) and pasted
-here, from the LEF of the routed block (``runs/top_route_quarter.rst``).
+here, from the LEF of the final block.
 Positions are pin centres along the edge.
 
 =================  ====================  =========  ======  ======================================================
 edge               pins                  direction  layers  position
 =================  ====================  =========  ======  ======================================================
-bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 164.496 to 168.54, bits interleaved with other pins
-bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.008 to 169.116, bits interleaved with other pins
-bottom             ``ahb_hready``        input      M7      x 165.52
-bottom             ``ahb_hreadyout``     output     M5      x 165.564
-bottom             ``ahb_hresp``         output     M7      x 165.648
-bottom             ``ahb_hsel``          input      M5      x 165.66
-bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 165.756 to 165.852, bit 0 first
-bottom             ``ahb_htrans[1:0]``   input      M5, M7  x 165.904 to 165.948, bit 0 first
-bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 166.032 to 167.696, bits interleaved with other pins
-bottom             ``ahb_hwrite``        input      M5      x 167.772
+bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 164.496 to 169.116, bits interleaved with other pins
+bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 164.604 to 168.924, bits interleaved with other pins
+bottom             ``ahb_hwrite``        input      M5      x 165.18
+bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.468 to 167.952, bits interleaved with other pins
+bottom             ``ahb_htrans[1:0]``   input      M5      x 166.14 to 168.348, bit 1 first
+bottom             ``ahb_hready``        input      M5      x 167.964
+bottom             ``ahb_hreadyout``     output     M5      x 168.06
+bottom             ``ahb_hresp``         output     M7      x 168.08
+bottom             ``ahb_hsel``          input      M5      x 168.156
+bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 168.208 to 168.336, bit 0 first
 bottom             ``fab_clk``           input      M5      x 169.212
 bottom             ``fab_rst_n``         input      M7      x 169.232
 bottom             ``scan_in[8:0]``      input      M5, M7  x 169.308 to 169.884, bits interleaved with other pins
@@ -116,20 +116,25 @@ bottom             ``test_mode``         input      M5      x 169.404
 bottom             ``scan_en``           input      M7      x 169.488
 bottom             ``core_rst_n``        input      M7      x 170.384
 bottom             ``core_clk``          input      M5      x 170.46
-bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 174.108, bits interleaved with other pins
-bottom             ``pix_ready``         output     M5      x 171.9
-bottom             ``pix_sof``           input      M7      x 171.92
-bottom             ``pix_valid``         input      M5      x 171.996
+bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 173.968, bits interleaved with other pins
+bottom             ``pix_ready``         output     M5      x 174.012
+bottom             ``pix_sof``           input      M7      x 174.096
+bottom             ``pix_valid``         input      M5      x 174.108
 notch, lower side  ``wake_irq``          output     M5      x 171.276
-notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bits interleaved with other pins
-notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 171.536 to 172.428, bits interleaved with other pins
-notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 171.564 to 171.756, bit 0 first
-notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.792 to 172.62, bit 0 first
-notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.852 to 173.292, bits interleaved with other pins
-notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 172.688 to 172.812, bit 0 first
-notch, lower side  ``vec_moving``        output     M7      x 172.816
-notch, lower side  ``vec_valid``         output     M7      x 173.328
+notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bit 0 first
+notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 171.536 to 172.428, bit 0 first
+notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.564 to 172.812, bits interleaved with other pins
+notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 171.664 to 171.792, bit 0 first
+notch, lower side  ``vec_moving``        output     M5      x 171.852
+notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.92 to 173.328, bits interleaved with other pins
+notch, lower side  ``vec_valid``         output     M7      x 172.176
+notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 172.432 to 172.62, bit 0 first
 =================  ====================  =========  ======  ======================================================
+
+Supply pins (all on M9, vertical straps):
+
+* ``VDD`` (power): 31 straps on M9, 1.6 um wide, left edges at x 6.2, 17, 27.8, 38.6, 49.4, 60.2, 71, 81.8, 92.6, 103.4, 114.2, 125, 135.8, 146.6, 157.4, 168.2, 179, 189.8, 200.6, 211.4, 222.2, 233, 243.8, 254.6, 265.4, 276.2, 287, 297.8, 308.6, 319.4, 330.2
+* ``VSS`` (ground): 31 straps on M9, 1.6 um wide, left edges at x 4.2, 15, 25.8, 36.6, 47.4, 58.2, 69, 79.8, 90.6, 101.4, 112.2, 123, 133.8, 144.6, 155.4, 166.2, 177, 187.8, 198.6, 209.4, 220.2, 231, 241.8, 252.6, 263.4, 274.2, 285, 295.8, 306.6, 317.4, 328.2
 
 The 177 bottom pins lie between x = 164.5 and 174.1 um, around the box's
 centre line, where the pixel stream, the fabric and the test controller
@@ -157,12 +162,12 @@ counted with its own run's power (11.09 mW), and the nine SRAMs at 5.9 to
 ========  ==============  ================  ==========  ======================
 level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS
 ========  ==============  ================  ==========  ======================
-ofw_top   167.5 mW        239 mA            1.5%        1.08% / 1.06%
+ofw_top   167.9 mW        240 mA            1.5%        1.02% / 0.96%
 ofw_tile  11.09 mW        15.8 mA           0.5%        0.23% / 0.23%
 ========  ==============  ================  ==========  ======================
 
 The two levels' drops add up to the block's 2% per rail, measured at its M9
-pins with ideal supplies there. The top's own drop is 1.08% against its
+pins with ideal supplies there. The top's own drop is 1.02% against its
 share of 1.5%, with M5 at 5.4 um and M8 and M9 at 10.8 um
 (``runs/ofw_top_ir.rst``). The chip's grid and package drops come on top of
 these. The SRAM power is assumed, so the block's power and drop are
@@ -184,8 +189,8 @@ these delays:
 ========  ========  ========  ========  ===============================================
 level     clock     SS        FF        reference register at SS
 ========  ========  ========  ========  ===============================================
-ofw_top   core_clk  554.0 ps  329.8 ps  ``u_intake/beat_data[7]``
-ofw_top   fab_clk   266.0 ps  146.3 ps  ``u_regfile/u_log/read_pointer[1]``
+ofw_top   core_clk  577.8 ps  342.4 ps  ``u_vote/active[103]``
+ofw_top   fab_clk   253.8 ps  139.6 ps  ``u_regfile/u_log/g_entry[4].entry[3]``
 ofw_tile  core_clk  251.7 ps  140.3 ps  ``g_lane[5].u_lane/difference[1][19]``
 ========  ========  ========  ========  ===============================================
 
@@ -194,9 +199,8 @@ OCV, measured from a clock pin driven by ``BUFx2_ASAP7_75t_R``. The budgets
 themselves count from the register nearest that mean (the reference
 register), whose early and late arrivals each SDC file gives as numbers.
 Sign-off wants the port registers within 5% of the period of the mean, and
-51 of the 129 are not (96.7 ps the worst at SS, ``u_vote/vec_sad[11]``), so
-the chip should not count on the budgets at the vector outputs and the
-pixel inputs to better than 100 ps until that is closed. The Liberty
+all 128 core port registers are, the worst at +34.6 ps at SS
+(``u_slot_ctrl/next_number[0]``, ``make top-check-clock``). The Liberty
 models carry the insertion in their arcs and, as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and latest sink without OCV. A chip
 tree built to the latter would balance to the latest register, not to the
@@ -225,13 +229,13 @@ and both clocks run at 10 ns.
 =====  =========  ==============  ====================================
 chain  clock      flops           ports
 =====  =========  ==============  ====================================
-0-7    core_clk   3,173 to 3,185  ``scan_in[n]``, ``scan_out[n]``
+0-7    core_clk   3,174 to 3,184  ``scan_in[n]``, ``scan_out[n]``
 8      fab_clk    431             ``scan_in[8]``, ``scan_out[8]``
 =====  =========  ==============  ====================================
 
 Core chain ``n`` passes through ``u_tile<n>``, and no chain mixes the two
-clocks. A full load takes 3,185 shift cycles, 31.9 us at 100 MHz. The
-lengths come from ``make scan-shift`` on the routed block, in which every
+clocks. A full load takes 3,184 shift cycles, 31.8 us at 100 MHz. The
+lengths come from ``make scan-shift`` on the final block, in which every
 chain shifted correctly.
 
 Port timing budgets
