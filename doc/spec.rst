@@ -598,8 +598,8 @@ The flow therefore works on the built tree in four steps
 #. The SRAM clock pins are taken off before the tree is built. Each SRAM gets
    a buffer of its own beside its clock pin, fed in the same way from the
    branch that brings it about 30 ps ahead of the registers' mean. Being
-   early helps the read paths, whose clock-to-output is the SRAM's, and costs
-   hold on its inputs, which the hold repair pays.
+   early helps the read paths, whose clock-to-output is the SRAM's, and the
+   hold on its inputs; the input paths pay in setup.
 #. A tile clock pin reached with an edge slower than 60 ps gets a buffer of
    its own, and a clock buffer whose loads see more than 55 ps at SS goes up
    a size, twice at most. A leaf that is still too slow is split.
