@@ -52,4 +52,7 @@ top timing round, routed     ofw_top    ECO route    +12.7   0         -4.9     
 top threshold-voltage round  ofw_top    final        +12.7   0         +1.9       n/a       0      n/a      top_eco.rst
 top threshold-voltage round  ofw_top    sign-off     +13.0   0         +1.9       n/a       stop   n/a      top_eco.rst
 top final block, e0ec9fb     ofw_top    sign-off     +13.0   0         +1.9       n/a       0      n/a      top_eco.rst
+top hold bufs out, try       ofw_top    ECO          +10.7   0         +8.1       n/a       n/a    n/a      top_hold_buffers.rst
+top hold bufs out, try       ofw_top    ECO route    n/a     n/a       n/a        n/a       6      n/a      top_hold_buffers.rst
+top VT round, tiles late     ofw_top    ECO          +12.7   0         +1.9       n/a       n/a    n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

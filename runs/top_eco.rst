@@ -484,3 +484,48 @@ every bad input fails. The clock tree check fails the two targets above
 at TT). The clock tree, flat timing, SLVT and final floorplan checks ran
 again on this block; the others ran on the previous result, whose cells,
 placement and netlist are the same.
+
+Tiles clocked late, commit 32b6293
+==================================
+
+u_tile6's registers read +68.6 ps from the hub's mean at SS on the final
+block, against the window of 60 ps. Its clock comes through
+``clkbuf_eco_timing_3``, the timing round's repeater on the feed to
+``clkbuf_leaf_18_core_clk``, then ``clkbuf_eco_feed_9`` and the ECO's four
+delay buffers ``clkbuf_eco_macro_8`` to ``11`` (BUFx4 in LVT), which the ECO
+had put in while the tile was early. The threshold-voltage round now
+first takes a tile more than 45 ps behind the mean (its own estimate, late
+arrivals divided by the SDC's late derate, reads about 4 ps under the
+check's midway figure) and swaps the buffers that drive it alone to SLVT,
+from its pin back, until it is within 45 ps; each swap is kept only under
+the round's slack rule. On a copy of the final block's timing-round
+database (``6_eco_timed.odb`` of the clean build's ECO, commit d4a5f5b),
+``make top-check-clock``'s script on the result, with the timing round's
+SPEF:
+
+==============================  =============  =============
+figure, SS                      final block    with the rule
+==============================  =============  =============
+u_tile6, from the hub's mean    +68.6 ps       +49.5 ps
+u_tile4                         +51.8 ps       +48.2 ps
+u_tile7                         +42.8 ps       +42.9 ps
+hub registers, mean / spread    577.8 / 116.8  577.8 / 116.8
+port registers, worst           +34.6 ps       +34.6 ps
+clock slew, worst (SS / TT)     87.5 / 60.8    87.5 / 60.8
+round's slack, SS setup / FF    +12.7 / +1.9   +12.7 / +1.9
+hold (this session)
+==============================  =============  =============
+
+The round swapped ``clkbuf_u_tile4`` and u_tile6's five buffers, then the
+same 14 cells for hold as before. The clock tree check's one miss left is
+the clock input's edge at ``wire11257/A``: the port's ``BUFx2`` driver
+reaches the tree's first buffer through the 76 um pin channel between
+u_tile1 and u_tile2, which has no rows, so the buffer stands at the
+channel's top. The ECO's rule that makes that buffer a BUFx5 (64 ps on an
+earlier layout) takes only BUFx12f, BUFx16f and BUFx24; on this layout it
+is a BUFx6f. The pin's net has 8.56 fF of wire (the final SPEF) and the
+BUFx6f's input 1.20 fF, so a BUFx5 (0.63 fF) would take about a
+twentieth off the edge, not the fifth that is missing. A buffer at the
+channel's foot needs rows there, which is a change of the floorplan and a
+new layout. Sign-off was not run on this result; the clean
+build of commit d4a5f5b makes the block with the rule.

@@ -1,0 +1,110 @@
+=======================
+Hold buffers at the top
+=======================
+
+The specification's Clocking targets allow under 2,000 hold buffers in the
+block, one for four of the hub's 7,825 registers. The final block of commit
+e0ec9fb had 4,616. ``scripts/hold_census.tcl`` (``make top-check-holds``)
+counts them, follows each chain of hold buffers to the pin it feeds, and
+times the worst hold path there at FF alone, with the test inputs free as
+in the flow's repair.
+
+Where they stand
+================
+
+The census on that block:
+
+.. code-block:: text
+
+   hold_census: 4616 hold buffers
+   hold_census:  1869 reach a data input (D)
+   hold_census:     647 capture minus launch clock 0..10 ps
+   hold_census:     337 capture minus launch clock 10..20 ps
+   hold_census:     224 capture minus launch clock 20..40 ps
+   hold_census:     303 capture minus launch clock <0 ps
+   hold_census:     231 launched from an input port
+   hold_census:     372 clock groups u_ref_window/g_staging\[2\].u_gate/u_icg to u_ref_window/g_position\[2\].u_gate/u_icg
+   hold_census:     176 clock groups u_ref_window/u_store_gate/u_icg to u_ref_window/g_position\[7\].u_gate/u_icg
+   hold_census:   111 reach a fakeram_256x128 input
+   hold_census:   501 reach a fakeram_256x128 input, through a gate
+   hold_census:  2135 reach a scan input (SI)
+   hold_census:     610 capture minus launch clock 0..10 ps
+   hold_census:     341 capture minus launch clock 10..20 ps
+   hold_census:     420 capture minus launch clock 20..40 ps
+   hold_census:     628 capture minus launch clock <0 ps
+   hold_census:     125 capture minus launch clock >=40 ps
+   hold_census: 1027 hold buffers not needed by the present clocks with 20 ps kept at FF (estimate)
+   hold_census: 2883 hold buffers not needed by the present clocks with 8 ps kept at FF (estimate)
+   hold_census: FAIL, 4616 hold buffers, target under 2000
+
+(excerpt; a chain that branches counts under its first end). Close to half
+feed scan inputs, where the data path is a flop's output and a wire; 628 of
+those sit on shifts whose capture clock now comes before the launch clock. The data inputs are mostly
+u_ref_window's shifts from one clock gate's group into the next, and 612
+chains end at SRAM inputs, whose model asks for hold at every corner.
+
+Cause
+=====
+
+The flow's hold repair adds buffers and never takes one out. The tree stage
+bought 3,698 of them against the tree as it stood then, with a margin of
+20 ps on estimated wires. The ECO then moved leaves, fed the SRAMs and the
+tiles from other branches and gave the port registers leaves of their own,
+and the timing round repaired hold again on the extracted block with a
+margin of 8 ps. The buffers that the old skews had needed stayed: with 8 ps
+kept at FF, 2,883 of the 4,616 are not needed by the present clocks.
+
+Attempts
+========
+
+#. The tree's balance (``runs/top_clock_tree.rst``): clock gates and leaves
+   moved onto the branches nearest the hub's mean, the SRAMs fed from nearby
+   branches, and the chains stitched by clock leaf after the tree. The tree
+   stage then bought 3,698 buffers where it had bought 10,676, and the routed
+   block had 4,127 (flow's final report, clean build of commit 105ee99).
+   The ECO and its timing round added 489 more, 4,616 on the final block.
+#. Taking out the buffers that the present clocks no longer need, in the
+   timing round (``flow/ofw_top/eco_timing.tcl``), before its repair: along
+   each chain of hold buffers in series, from the smallest delay up, a
+   buffer went while the worst hold slack at the chain's output over SS, TT
+   and FF kept the repair's 8 ps without it. The nets on both sides lost
+   their wires and their extracted values and took the placement's
+   estimate; the incremental global route was started after the removal,
+   since it cannot follow a net whose wires lose a pin (GRT-0703 on the
+   first try). ``remove_buffers`` takes the buffers' names as arguments: a
+   try that passed them as one list took out every buffer of the block,
+   10,216, the clock tree's too, and the script then checked that exactly
+   the named buffers went. It ran on a copy of the clean build's ECO result
+   (``6_eco_clean.odb``, the timing round's input), in a work folder of its
+   own:
+
+   ========================================  ===========  ==========  ==========
+   timing round, this try                    hold bufs    setup, SS   hold, FF
+   ========================================  ===========  ==========  ==========
+   extracted, before                         4,564        -12.1 ps    -26.6 ps
+   2,808 taken out                           1,756        -12.2 ps    -51.4 ps
+   repaired (estimated new wires)            2,362        +10.7 ps    +8.1 ps
+   ========================================  ===========  ==========  ==========
+
+   The repair bought 606 back on 751 endpoints that the estimate put under
+   8 ps. The route of the whole block then ended with six violations, all on
+   ``tile_scan_out[7]``, u_tile7's scan output, which without its first hold
+   buffer, 2 um right of u_tile5, was taken over u_tile5 on M4 to M6 (shorts
+   with the tile's obstructions and with VSS). The round's first rerouting
+   of that net left the same six, and the second was stopped at 201
+   violations in its first pass, 20 minutes in, to free the machine. The
+   change was not taken into the flow: its count still misses the target,
+   and its route fails at a tile pin.
+
+What is left
+============
+
+The final block keeps 4,616 hold buffers against the target of 2,000
+(``signoff/pending``). About 1,730 of them are needed by the present
+clocks with 8 ps kept at FF, by the census's estimate: shifts between
+u_ref_window's gated groups, which lie 15 to 50 ps apart, scan shifts
+between leaves, and SRAM inputs. The rest were bought against earlier
+skews and stay because the flow does not take buffers out. A third attempt
+would take out the same buffers but keep every chain at a macro pin whole,
+and time the new nets from their routed neighbours rather than the
+placement's estimate, so that the repair does not buy back a third of them.
