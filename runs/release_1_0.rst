@@ -157,3 +157,26 @@ the session; the block's DRC had reached 78 of 273 windows. Every bad input of
 ``own-checks-bad`` failed as it must in steps 7 and 8. CI (``.ci/run``)
 passed at the end of the previous session from a clean clone with an empty
 HOME in 808 s.
+
+Second clean build
+==================
+
+A clean clone of commit 9f8b8cc started ``make -k -j3 signoff`` at 09:29
+with an empty ``build/``, and was stopped at 09:50 for commit 32b6293,
+which changes the threshold-voltage round. A new clean clone of 32b6293
+started at 09:50 and by 10:57 had built the tile to GDS and its views and
+the block through its clock tree. It was stopped at 10:58, in the block's
+global route, to give the machine to the hold buffer try
+(``runs/top_hold_buffers.rst``), whose detailed route needed the memory
+that a second one would take. At 13:08 the same clone was fast-forwarded to
+commit d4a5f5b and ``make -k -j3 signoff`` started again: the commits
+between change no input of the tile or of the block's stages before the
+ECO, whose stamps hold their inputs' digests, so those stages were kept and
+the block's route began again. Its stages from the ECO on, and both levels'
+sign-off, come from d4a5f5b.
+
+An ECO stage and a timing round with a full route each take over an hour
+and a half, and the block's sign-off most of an hour, so the whole build
+takes about seven and a quarter hours on this machine, more than a session
+leaves once other work has run. The build is not finished; where it stood
+when this record was written is given below.

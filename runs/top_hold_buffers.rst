@@ -93,8 +93,11 @@ Attempts
    with the tile's obstructions and with VSS). The round's first rerouting
    of that net left the same six, and the second was stopped at 201
    violations in its first pass, 20 minutes in, to free the machine. The
-   change was not taken into the flow: its count still misses the target,
-   and its route fails at a tile pin.
+   same round with every chain at a macro pin kept whole, up to its repair
+   only (no route), took out 2,615 and was left with 2,486 (hold +8.3 ps at
+   FF, setup +10.7 ps at SS, both on estimated new wires). The change was
+   not taken into the flow: its count still misses the target, and its
+   route failed at a tile pin.
 
 What is left
 ============
@@ -104,7 +107,9 @@ The final block keeps 4,616 hold buffers against the target of 2,000
 clocks with 8 ps kept at FF, by the census's estimate: shifts between
 u_ref_window's gated groups, which lie 15 to 50 ps apart, scan shifts
 between leaves, and SRAM inputs. The rest were bought against earlier
-skews and stay because the flow does not take buffers out. A third attempt
-would take out the same buffers but keep every chain at a macro pin whole,
-and time the new nets from their routed neighbours rather than the
-placement's estimate, so that the repair does not buy back a third of them.
+skews and stay because the flow does not take buffers out. Taking them out
+after the fact bought a fifth to a third of them back. Those buys were not
+traced; the new nets' estimated wires, and paths that pass two chains whose
+budgets were both spent, are the likely causes. A third attempt belongs earlier in the flow: a hold
+repair at the tree stage against the balanced tree, which the ECO's moves
+then leave alone, rather than one against the tree as built.
