@@ -527,5 +527,45 @@ is a BUFx6f. The pin's net has 8.56 fF of wire (the final SPEF) and the
 BUFx6f's input 1.20 fF, so a BUFx5 (0.63 fF) would take about a
 twentieth off the edge, not the fifth that is missing. A buffer at the
 channel's foot needs rows there, which is a change of the floorplan and a
-new layout. Sign-off was not run on this result; the clean
-build of commit d4a5f5b makes the block with the rule.
+new layout.
+
+The flow's report and GDS followed on that copy (``def_stubs.py`` dropped
+no stub), and ``signoff run signoff/ofw_top.toml -j 4`` in its work folder,
+from 13:36 to 14:59, passed 28 checks, slack at every corner, clocks,
+electrical, DRC, LVS and routing among them, and failed ``levels`` and
+``record``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ofw_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 79.134, recorded as 167.51 (within 3.35)
+   SIGNOFF FAIL ofw_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The work folder held the tile's GDS but not the tile's own sign-off run,
+so ``levels`` found no run that had judged it, and ``power`` counted no
+tile (79.1 mW is the hub and the SRAMs). With the tile's run that judged
+that GDS (commit 90bc2ca, 04:50) copied in, ``signoff run --only
+levels,power,ir,record`` with its own ``--out`` passed all four (167.87 mW,
+each tile at the 11.09 mW of its own run; drop 1.02% on VDD and 0.96% on
+VSS). A whole run with the tile's run in place was started at 15:11.
+
+=========================  ==========================  ==========================
+figure                     final block, e0ec9fb        with the tile rule
+=========================  ==========================  ==========================
+setup, SS                  +13.0 ps                    +13.0 ps
+hold, SS / TT / FF         +41.0 / +20.7 / +1.9 ps     +41.0 / +20.7 / +1.9 ps
+power at the workload      167.86 mW                   167.87 mW
+IR drop, VDD / VSS         1.02% / 0.96%               1.02% / 0.96%
+DRC / router violations    0 / 0                       0 / 0
+SLVT share of the hub      19.9%                       19.91%
+flat timing, SS / FF       +20.4 / +1.9 ps             +21.9 / +1.9 ps
+=========================  ==========================  ==========================
+
+Flat timing, the clock tree check (the clock input's edge its one miss),
+the hold buffer check (4,616, a miss) and the SLVT check ran on the block
+with the rule. Its cells, placement and wires are those of the final block
+but for the threshold voltage of six clock buffers, which changes no
+function, so scan shift, the hub latency and the four-state run, which ran
+on that block, were not run again.
