@@ -178,5 +178,28 @@ sign-off, come from d4a5f5b.
 An ECO stage and a timing round with a full route each take over an hour
 and a half, and the block's sign-off most of an hour, so the whole build
 takes about seven and a quarter hours on this machine, more than a session
-leaves once other work has run. The build is not finished; where it stood
-when this record was written is given below.
+leaves once other work has run. The build is not finished. Where it stood
+at 16:03:
+
+.. code-block:: text
+
+   ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+==============================  ===============  ==========================================
+stage                           ended            note
+==============================  ===============  ==========================================
+tile to GDS and views           10:37            clone of 32b6293
+block through the clock tree    10:57            clone of 32b6293
+tile sign-off                   13:46            SIGNOFF PASS, 28 checks
+block detailed route            14:51            from 13:21, no violation left
+block final report and GDS      14:57            setup +6.2 ps SS, hold +1.5 ps FF (flow's
+                                                 report), 5,158 hold buffers
+ECO, full route                 16:02            no violation left
+ECO timing round                running          started 16:02
+==============================  ===============  ==========================================
+
+The block's layout before the ECO is not the earlier clean build's, on the
+same inputs: 5,158 hold buffers against 4,127, the hub registers at 542.6
+to 709.9 ps against 554.8 to 671.6 ps in the flow's report. Its tree's first
+buffer came out a BUFx12f, which the ECO's clock input rule makes a BUFx5
+(``wire11177``).
