@@ -55,4 +55,5 @@ top final block, e0ec9fb     ofw_top    sign-off     +13.0   0         +1.9     
 top hold bufs out, try       ofw_top    ECO          +10.7   0         +8.1       n/a       n/a    n/a      top_hold_buffers.rst
 top hold bufs out, try       ofw_top    ECO route    n/a     n/a       n/a        n/a       6      n/a      top_hold_buffers.rst
 top VT round, tiles late     ofw_top    ECO          +12.7   0         +1.9       n/a       n/a    n/a      top_eco.rst
+top VT round, tiles late     ofw_top    sign-off     +13.0   0         +1.9       n/a       0      n/a      top_eco.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -549,7 +549,16 @@ tile (79.1 mW is the hub and the SRAMs). With the tile's run that judged
 that GDS (commit 90bc2ca, 04:50) copied in, ``signoff run --only
 levels,power,ir,record`` with its own ``--out`` passed all four (167.87 mW,
 each tile at the 11.09 mW of its own run; drop 1.02% on VDD and 0.96% on
-VSS). A whole run with the tile's run in place was started at 15:11.
+VSS). A whole run with the tile's run in place, ``signoff run
+signoff/ofw_top.toml -j 4`` from 15:11 to 16:14, then passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3765 s
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =========================  ==========================  ==========================
 figure                     final block, e0ec9fb        with the tile rule
