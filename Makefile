@@ -76,7 +76,8 @@ tile-check-placed-bad: $(TILE_RESULTS)/3_place.odb
 	grep -q "^check_placed: FAIL, " $(TILE_WORK)/cases/open_supply.log || { echo "open_supply: no verdict"; exit 1; }
 	grep "^check_placed: FAIL" $(TILE_WORK)/cases/open_supply.log
 
-# tile clock tree, routing, GDS and the views for the top, at 4 threads
+# tile clock tree, routing, GDS and the views for the top: 4 threads, and
+# 12 in the detailed route (flow/ofw_tile/detail_route.tcl)
 TILE_THREADS = 4
 TILE_VIEWS = $(TILE_WORK)/views
 TILE_VIEW_FILES = $(TILE_VIEWS)/ofw_tile.lef $(TILE_VIEWS)/ofw_tile_slow.lib $(TILE_VIEWS)/ofw_tile_typical.lib \

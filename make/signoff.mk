@@ -1,7 +1,7 @@
 # Both levels from the committed files to GDS, the sign-off command on each,
 # and the project's own checks on the final layouts, each also on its bad input
 
-SIGNOFF_JOBS = 4
+SIGNOFF_JOBS = 8
 
 .PHONY: signoff signoff-tile signoff-top own-checks own-checks-bad
 

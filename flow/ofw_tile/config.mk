@@ -9,8 +9,8 @@ TILE_NUM_DX ?= 20
 TILE_SCRIPTS = flow/ofw_tile
 
 # Threads, fixed so that runs compare: eight for synthesis to placement,
-# and the Makefile's four (TILE_THREADS) from the clock tree on, so that the
-# tile's route leaves the block's eight beside it on 15 cores.
+# the Makefile's four (TILE_THREADS) for the clock tree and the views, and
+# twelve for the detailed route (detail_route.tcl).
 export NUM_CORES = 8
 
 # timing corners after synthesis

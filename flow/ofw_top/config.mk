@@ -6,9 +6,9 @@ export DESIGN_NICKNAME = ofw_top
 
 export TOP_SCRIPTS = flow/ofw_top
 
-# Eight threads, fixed so that runs compare; two such runs share the
-# machine's 15 cores.
-export NUM_CORES = 8
+# Twelve threads, fixed so that runs compare: one block run at a time on
+# the machine's 15 cores, with room for a sign-off run beside it.
+export NUM_CORES = 12
 
 # hardened tile and SRAM views
 TOP_TILE_VIEWS ?= build/ofw_tile/views

@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ofw_top/config.mk WORK_HOME=$(TOP_WORK) TOP_TILE_VIEWS=$(TOP_VIEWS) \
 	TILE_GDS=$(TILE_RESULTS)/6_final.gds
 TOP_GRT_ITERATIONS ?= 50
-TOP_THREADS = 8
+TOP_THREADS = 12
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_RTL = $(shell jq -r '.files[]' designs/ofw_top.json)
