@@ -56,4 +56,8 @@ top hold bufs out, try       ofw_top    ECO          +10.7   0         +8.1     
 top hold bufs out, try       ofw_top    ECO route    n/a     n/a       n/a        n/a       6      n/a      top_hold_buffers.rst
 top VT round, tiles late     ofw_top    ECO          +12.7   0         +1.9       n/a       n/a    n/a      top_eco.rst
 top VT round, tiles late     ofw_top    sign-off     +13.0   0         +1.9       n/a       0      n/a      top_eco.rst
+top clean build c5a0730      ofw_top    tree         +16.4   0         +19.6      n/a       n/a    n/a      top_hold_buffers.rst
+top clean build c5a0730      ofw_top    global rte   +1.0    0         +14.0      0         n/a    n/a      top_hold_buffers.rst
+top hold margin 8, try       ofw_top    tree         +16.4   0         +7.7       n/a       n/a    n/a      top_hold_buffers.rst
+top hold margin 8, try       ofw_top    global rte   +4.5    0         +8.0       0         n/a    n/a      top_hold_buffers.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -98,6 +98,37 @@ Attempts
    FF, setup +10.7 ps at SS, both on estimated new wires). The change was
    not taken into the flow: its count still misses the target, and its
    route failed at a tile pin.
+#. A smaller hold margin before routing. By the census, 1,856 of the final
+   block's buffers are there because the tree stage and the repair after
+   global routing keep 20 ps at FF where the timing round keeps 8
+   (2,883 not needed with 8 ps kept, 1,027 with 20). The third clean build
+   (commit c5a0730) placed the block; on a copy of its placement, in a work
+   folder of its own, the flow's clock tree stage and global route ran with
+   ``HOLD_SLACK_MARGIN=8`` on the command line and three threads, and the
+   global route's report counted the endpoints by hold slack at FF with
+   four added lines (``find_timing_paths -path_delay min -scenes fast
+   -slack_max``, one call per limit). The build's own stages at 20 ps, on
+   the same placement, are the comparison:
+
+   ==============================  ==============  ==============
+   same placement, commit c5a0730  margin 20 ps    margin 8 ps
+   ==============================  ==============  ==============
+   tree: endpoints repaired        2,028           931
+   tree: hold buffers              3,632           1,798
+   global route: endpoints         388             415
+   global route: hold buffers      4,036           2,232
+   hold WNS at FF, global route    +14.0 ps        +8.0 ps
+   setup WNS at SS, global route   +1.0 ps         +4.5 ps
+   ==============================  ==============  ==============
+
+   At 8 ps, 620 endpoints lie under 14 ps and 1,703 under 20 ps after the
+   global route. The block's worst hold slack fell by 18 to 22 ps from
+   global routing to sign-off in earlier runs (``runs/runs.rst``), so the
+   ECO would buy again on some of those. The count already misses the
+   target after the global route (2,232), and nothing later in the flow
+   takes a buffer out, so the try stopped there. It was not taken into the
+   flow: it halves the buffers before routing, but it misses the target,
+   and its cost in the ECO was not measured.
 
 What is left
 ============
@@ -108,8 +139,12 @@ clocks with 8 ps kept at FF, by the census's estimate: shifts between
 u_ref_window's gated groups, which lie 15 to 50 ps apart, scan shifts
 between leaves, and SRAM inputs. The rest were bought against earlier
 skews and stay because the flow does not take buffers out. Taking them out
-after the fact bought a fifth to a third of them back. Those buys were not
-traced; the new nets' estimated wires, and paths that pass two chains whose
-budgets were both spent, are the likely causes. A third attempt belongs earlier in the flow: a hold
-repair at the tree stage against the balanced tree, which the ECO's moves
-then leave alone, rather than one against the tree as built.
+after the fact bought a fifth to a third of them back; those buys were not
+traced (the new nets' estimated wires, and paths that pass two chains whose
+budgets were both spent, are the likely causes). Keeping 8 ps instead of 20
+before routing halves the buffers there, to 2,232 after the global route,
+still over the target before the ECO's own repair. Three attempts have
+missed the target. Below the 1,730 that the present clocks need, the count
+can only fall with the clock structure: u_ref_window's gated groups brought
+within a few ps of each other, and the scan chains ordered so that each
+shift stays within one leaf.
