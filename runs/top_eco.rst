@@ -578,3 +578,39 @@ with the rule. Its cells, placement and wires are those of the final block
 but for the threshold voltage of six clock buffers, which changes no
 function, so scan shift, the hub latency and the four-state run, which ran
 on that block, were not run again.
+
+Clock input at the channel's foot, a trial
+==========================================
+
+Both clock pins sit at the foot of the pin channel between u_tile1 and
+u_tile2 (core_clk at x = 170.4 um, fab_clk at 169.2 um), and the port's
+``BUFx2`` drives the whole climb to the band. A timing session on the tree
+stage of the third clean build (commit c5a0730, ``4_cts.odb``), with the
+placement's wire estimate and the platform's layer values, put a
+``BUFx12`` (LVT) 1.6 um above each pin, off the rows, and read the edges
+again:
+
+==========================================  ==============  ==============
+input edge, estimated wires                 port driver     BUFx12 at foot
+==========================================  ==============  ==============
+core_clk first buffer (wire11273/A), SS     137.0 ps        75.3 ps
+core_clk first buffer, TT                   107.0 ps        73.6 ps
+fab_clk first buffers, SS                   226.6, 239.9    142.0, 158.9
+foot buffer's own input, SS / TT            n/a             16.2 / 10.8
+==========================================  ==============  ==============
+
+The placement's estimate reads high against the routed wire: on the final
+block of commit e0ec9fb the same first buffer read 87.5 ps at SS from the
+SPEF, where this layout's estimate gives 137.0. With a buffer at the foot,
+what is left is the climb's own wire, nearly the same at SS and TT; by the
+same ratio it would come to about 48 ps. fab_clk's tree starts at two
+buffers 80 and 100 um from its pin and needs the same buffer, plus its own
+first buffer nearer the channel's top.
+
+The trial is not in the flow. A cell at the foot needs rows there, and the
+floorplan cuts every row from the bottom row's channels
+(``flow/ofw_top/floorplan.tcl``) so that the placer keeps logic out of
+them. The change is a few rows at each clock pin's foot with a placement
+blockage over them, the two buffers placed there and fixed in the tree
+stage, and a new layout; it did not fit the session beside the clean
+build.

@@ -11,6 +11,7 @@ set slew_typical 60      ;# every clock network pin at TT
 set slew_slow 70         ;# every clock network pin at SS
 
 set clock core_clk
+set slew_clocks {core_clk fab_clk}  ;# every tree pin of both clocks
 set macro_cells {ofw_tile fakeram_256x128}
 set failures 0
 
@@ -171,7 +172,9 @@ proc check_annotation {} {
       dict set drivers [get_full_name $pin] 1
     }
   }
-  dict set drivers $clock 1
+  foreach port $::slew_clocks {
+    dict set drivers $port 1
+  }
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -202,9 +205,14 @@ proc check_annotation {} {
   }
 }
 
-# Slew at every pin of the clock network
+# Slew at every pin of each clock's network
 proc check_slew {limit every} {
-  global network_pins
+  foreach port $::slew_clocks {
+    check_clock_slew $port [dict get $::clock_pins $port] $limit $every
+  }
+}
+
+proc check_clock_slew {port network_pins limit every} {
   set worst -1
   set worst_pin ""
   set over 0
@@ -222,10 +230,10 @@ proc check_slew {limit every} {
     }
   }
   if {$worst < 0} {
-    fail "clock slew: no slew at [llength $network_pins] clock network pins"
+    fail "$port slew: no slew at [llength $network_pins] clock network pins"
     return
   }
-  set text "clock slew at [llength $network_pins] clock network pins: worst [ps $worst] ps at $worst_pin"
+  set text "$port slew at [llength $network_pins] clock network pins: worst [ps $worst] ps at $worst_pin"
   if {$every} {
     verdict [expr {$over == 0}] "$text, $over over $limit ps"
   } else {
@@ -405,7 +413,17 @@ proc check_slow {} {
 }
 
 if {[catch {
-  set network_pins [clock_network_pins $clock]
+  set network_pins {}
+  set clock_pins [dict create]
+  foreach port $slew_clocks {
+    set pins [clock_network_pins $port]
+    if {[llength $pins] < 2} {
+      fail "no clock network below $port"
+    }
+    dict set clock_pins $port $pins
+    lappend network_pins {*}$pins
+  }
+  set network_pins [lsort -unique $network_pins]
   check_annotation
 
   # hub registers on the clock
@@ -419,9 +437,6 @@ if {[catch {
     lappend registers $pin
   }
 
-  if {[llength $network_pins] < 2} {
-    fail "no clock network below $clock"
-  }
   if {$corner eq "slow"} {
     check_slow
     check_slew $slew_slow 0
