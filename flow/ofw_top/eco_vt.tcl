@@ -6,8 +6,9 @@
 # masters keeps its footprint and pins, so wires and fill stand. Hold gets a
 # slower master on the data path (LVT or SLVT to RVT), then faster clock
 # buffers ahead of the capture register (LVT to SLVT); setup a faster data
-# path cell. Tiles clocked late get faster clock buffers first. A swap that
-# leaves any corner's worst slack below the margin it had is taken back.
+# path cell. Tiles and port registers clocked late get faster clock
+# buffers first. A swap that leaves any corner's worst slack below the
+# margin it had is taken back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_timed.odb 6_eco_timed.sdc
@@ -78,6 +79,29 @@ proc eco_try {inst master} {
   return 1
 }
 
+# The clock buffers ahead of a net to SLVT, from the net back, while the
+# offset that the measure gives stays over the limit; with "alone" set,
+# only buffers that drive that one load. Returns the offset and the swaps.
+proc eco_faster_clock {net offset limit levels alone measure} {
+  set swapped {}
+  for {set level 0} {$level < $levels && $offset > $limit && [$net getFirstOutput] ne "NULL"} {incr level} {
+    if {$alone && [llength [$net getITerms]] != 2} {
+      break
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set master [eco_flavour $buffer L SL]
+    if {$master ne "" && [eco_try $buffer $master]} {
+      lappend swapped [$buffer getName]
+      set offset [{*}$measure]
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return [list $offset $swapped]
+}
+
 # Tiles clocked late
 # The specification's Clocking targets hold a tile's registers within 60 ps
 # of the hub registers' mean at SS, counted as the check does: midway
@@ -123,23 +147,65 @@ foreach inst [$block getInsts] {
   if {$offset <= 45.0} {
     continue
   }
-  set net [[$inst findITerm core_clk] getNet]
-  set swapped {}
-  while {$offset > 45.0 && [llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
-    set buffer [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set master [eco_flavour $buffer L SL]
-    if {$master ne "" && [eco_try $buffer $master]} {
-      lappend swapped [$buffer getName]
-      set offset [eco_tile_offset $inst]
-    }
-    set net [[$buffer findITerm A] getNet]
-  }
+  lassign [eco_faster_clock [[$inst findITerm core_clk] getNet] $offset 45.0 1000 1 \
+    [list eco_tile_offset $inst]] offset swapped
   utl::info FLW 965 [format "%s registers at %+.1f ps from the mean after %s" [$inst getName] $offset \
     [expr {[llength $swapped] ? [join $swapped ", "] : "no swap"}]]
 }
+
+# Port registers clocked late
+# Sign-off holds the registers on port paths within 50 ps of their mean at
+# SS and TT. On the clean build of commit c5a0730 the timing round moved the
+# hub's mean about 23 ps earlier after the ECO had set the port leaves, and
+# sign-off read u_intake/beat_data[13] 68.7 ps behind at SS. A port
+# register more than 35 ps behind the hub's mean, counted as for the tiles,
+# gets its clock buffers in SLVT, from its pin back, up to five.
+set port_limit 35.0
+set sources {}
+foreach clock [all_clocks] {
+  lappend sources {*}[lmap object [get_property $clock sources] {get_full_name $object}]
+}
+set port_cells [dict create]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $sources || [regexp {^(scan_|test_mode|.*_rst_n)} $name]} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $pin direction] eq "input" && [regexp {^(D|SI)$} [get_property $pin lib_pin_name]]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} {
+    continue
+  }
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+proc eco_register_offset {pin} {
+  global late_derate mean
+  return [expr {[get_property $pin arrival_max_rise] / $late_derate - $mean}]
+}
+set late_ports 0
+foreach pin [eco_hub_clock_pins] {
+  if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  set offset [eco_register_offset $pin]
+  if {$offset <= $port_limit} {
+    continue
+  }
+  incr late_ports
+  set name [get_full_name $pin]
+  lassign [eco_faster_clock [[sta::sta_to_db_pin $pin] getNet] $offset $port_limit 5 0 \
+    [list eco_register_offset $pin]] offset swapped
+  utl::info FLW 967 [format "%s %+.1f ps from the mean after %s" $name $offset \
+    [expr {[llength $swapped] ? [join $swapped ", "] : "no swap"}]]
+}
+utl::info FLW 968 "$late_ports port registers more than $port_limit ps behind the mean"
 
 # A path's endpoint and the names of the cells on its data side; read before
 # any swap, since a swap retimes the design and leaves the paths found
