@@ -16,10 +16,10 @@ How they are made is in the hand-off document (*Nowcast-OFW hand-off
 views*). The chip needs the block's files. The tile's serve flat timing and
 checks of the block's netlist, which instantiates ``ofw_tile``.
 
-The figures come from the final block, the ECO's result through its
-threshold-voltage round at commit e0ec9fb (``runs/top_eco.rst``), on which
-the sign-off command gives SIGNOFF PASS, and from its hand-off views. The
-README lists the project's own targets that are still open.
+The figures come from the block of release 1.0, the clean build of commit
+fd1dc35 (``runs/release_1_0.rst``), and from its hand-off views. The README
+gives the sign-off verdicts and lists the project's own targets that are
+still open.
 
 Placement
 =========
@@ -92,22 +92,24 @@ Every signal pin is on M5 or M7 at the bottom edge or on the lower side of
 the notch, the top edge of the hub band to the right of the L's corner. The
 table below is generated from the hand-off LEF by
 ``scripts/handoff_pin_table.tcl`` (``make handoff-pin-table``) and pasted
-here, from the LEF of the final block.
-Positions are pin centres along the edge.
+here, from the LEF of the release's block (clean build of commit fd1dc35).
+Positions are pin centres along the edge. The flow places the pins in
+their edge ranges on each build, so the order within a range can change
+from one build to the next; the ranges and layers stay.
 
 =================  ====================  =========  ======  ======================================================
 edge               pins                  direction  layers  position
 =================  ====================  =========  ======  ======================================================
 bottom             ``ahb_haddr[11:0]``   input      M5, M7  x 164.496 to 169.116, bits interleaved with other pins
-bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 164.604 to 168.924, bits interleaved with other pins
-bottom             ``ahb_hwrite``        input      M5      x 165.18
-bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 165.468 to 167.952, bits interleaved with other pins
-bottom             ``ahb_htrans[1:0]``   input      M5      x 166.14 to 168.348, bit 1 first
-bottom             ``ahb_hready``        input      M5      x 167.964
-bottom             ``ahb_hreadyout``     output     M5      x 168.06
-bottom             ``ahb_hresp``         output     M7      x 168.08
-bottom             ``ahb_hsel``          input      M5      x 168.156
-bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 168.208 to 168.336, bit 0 first
+bottom             ``ahb_hrdata[31:0]``  output     M5, M7  x 164.604 to 166.288, bits interleaved with other pins
+bottom             ``ahb_hready``        input      M5      x 166.332
+bottom             ``ahb_hreadyout``     output     M7      x 166.416
+bottom             ``ahb_hresp``         output     M5      x 166.428
+bottom             ``ahb_hsel``          input      M5      x 166.524
+bottom             ``ahb_hsize[2:0]``    input      M5, M7  x 166.544 to 166.672, bit 0 first
+bottom             ``ahb_htrans[1:0]``   input      M5, M7  x 166.716 to 166.8, bit 0 first
+bottom             ``ahb_hwdata[31:0]``  input      M5, M7  x 166.812 to 168.54, bits interleaved with other pins
+bottom             ``ahb_hwrite``        input      M7      x 168.592
 bottom             ``fab_clk``           input      M5      x 169.212
 bottom             ``fab_rst_n``         input      M7      x 169.232
 bottom             ``scan_in[8:0]``      input      M5, M7  x 169.308 to 169.884, bits interleaved with other pins
@@ -116,19 +118,19 @@ bottom             ``test_mode``         input      M5      x 169.404
 bottom             ``scan_en``           input      M7      x 169.488
 bottom             ``core_rst_n``        input      M7      x 170.384
 bottom             ``core_clk``          input      M5      x 170.46
-bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 173.968, bits interleaved with other pins
-bottom             ``pix_ready``         output     M5      x 174.012
-bottom             ``pix_sof``           input      M7      x 174.096
-bottom             ``pix_valid``         input      M5      x 174.108
+bottom             ``pix_data[63:0]``    input      M5, M7  x 170.512 to 174.096, bits interleaved with other pins
+bottom             ``pix_sof``           input      M5      x 171.996
+bottom             ``pix_valid``         input      M7      x 172.048
+bottom             ``pix_ready``         output     M5      x 174.108
 notch, lower side  ``wake_irq``          output     M5      x 171.276
 notch, lower side  ``wake_rules[3:0]``   output     M5, M7  x 171.28 to 171.468, bit 0 first
-notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 171.536 to 172.428, bit 0 first
-notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.564 to 172.812, bits interleaved with other pins
+notch, lower side  ``vec_dx[4:0]``       output     M5, M7  x 171.536 to 172.812, bits interleaved with other pins
 notch, lower side  ``vec_dy[2:0]``       output     M5, M7  x 171.664 to 171.792, bit 0 first
-notch, lower side  ``vec_moving``        output     M5      x 171.852
-notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.92 to 173.328, bits interleaved with other pins
+notch, lower side  ``vec_sad[13:0]``     output     M5, M7  x 171.852 to 173.328, bits interleaved with other pins
 notch, lower side  ``vec_valid``         output     M7      x 172.176
-notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 172.432 to 172.62, bit 0 first
+notch, lower side  ``vec_bx[3:0]``       output     M5, M7  x 172.304 to 172.432, bit 0 first
+notch, lower side  ``vec_by[3:0]``       output     M5, M7  x 172.524 to 172.688, bit 0 first
+notch, lower side  ``vec_moving``        output     M7      x 172.816
 =================  ====================  =========  ======  ======================================================
 
 Supply pins (all on M9, vertical straps):
@@ -154,24 +156,24 @@ right of the L's corner stop at y = 192.41. The chip's straps over the block
 must lie on the block's straps of the same net or clear of them.
 
 The figures below come from the sign-off command's ``power`` and ``ir``
-checks (``report.json``), with the activity of the testbench's sustained
-workload at TT (0.7 V). The block's figure includes the eight tiles, each
-counted with its own run's power (11.09 mW), and the nine SRAMs at 5.9 to
-6.0 mW each, as the drop analysis loads them.
+checks (``report.json``) on the release build, with the activity of the
+testbench's sustained workload at TT (0.7 V). The block's figure includes
+the eight tiles, each counted with its own run's power (11.09 mW), and the
+nine SRAMs at 5.9 to 6.0 mW each, as the drop analysis loads them.
 
 ========  ==============  ================  ==========  ======================
 level     workload power  current at 0.7 V  drop share  static drop, VDD / VSS
 ========  ==============  ================  ==========  ======================
-ofw_top   167.9 mW        240 mA            1.5%        1.02% / 0.96%
+ofw_top   167.9 mW        240 mA            1.5%        1.06% / 1.03%
 ofw_tile  11.09 mW        15.8 mA           0.5%        0.23% / 0.23%
 ========  ==============  ================  ==========  ======================
 
 The two levels' drops add up to the block's 2% per rail, measured at its M9
-pins with ideal supplies there. The top's own drop is 1.02% against its
-share of 1.5%, with M5 at 5.4 um and M8 and M9 at 10.8 um
-(``runs/ofw_top_ir.rst``). The chip's grid and package drops come on top of
-these. The SRAM power is assumed, so the block's power and drop are
-estimates.
+pins with ideal supplies there. The top's own drop is 1.06% against its
+share of 1.5% on the release's block, with M5 at 5.4 um and M8 and M9 at
+10.8 um (``runs/ofw_top_ir.rst``). The chip's grid and package drops come
+on top of these. The SRAM power is assumed, so the block's power and drop
+are estimates.
 
 Clocks
 ======
@@ -189,8 +191,8 @@ these delays:
 ========  ========  ========  ========  ===============================================
 level     clock     SS        FF        reference register at SS
 ========  ========  ========  ========  ===============================================
-ofw_top   core_clk  577.8 ps  342.4 ps  ``u_vote/active[103]``
-ofw_top   fab_clk   253.8 ps  139.6 ps  ``u_regfile/u_log/g_entry[4].entry[3]``
+ofw_top   core_clk  587.5 ps  344.7 ps  ``u_ref_window/store[782]``
+ofw_top   fab_clk   260.1 ps  143.7 ps  ``u_regfile/phase_valid``
 ofw_tile  core_clk  251.7 ps  140.3 ps  ``g_lane[5].u_lane/difference[1][19]``
 ========  ========  ========  ========  ===============================================
 
@@ -199,8 +201,8 @@ OCV, measured from a clock pin driven by ``BUFx2_ASAP7_75t_R``. The budgets
 themselves count from the register nearest that mean (the reference
 register), whose early and late arrivals each SDC file gives as numbers.
 Sign-off wants the port registers within 5% of the period of the mean, and
-all 128 core port registers are, the worst at +34.6 ps at SS
-(``u_slot_ctrl/next_number[0]``, ``make top-check-clock``). The Liberty
+all 129 port registers of core_clk are, the worst at +44.3 ps at SS
+(``u_intake/beat_data[13]``, ``make top-check-clock``). The Liberty
 models carry the insertion in their arcs and, as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the earliest and latest sink without OCV. A chip
 tree built to the latter would balance to the latest register, not to the
@@ -229,14 +231,16 @@ and both clocks run at 10 ns.
 =====  =========  ==============  ====================================
 chain  clock      flops           ports
 =====  =========  ==============  ====================================
-0-7    core_clk   3,174 to 3,184  ``scan_in[n]``, ``scan_out[n]``
+0-7    core_clk   3,177 to 3,181  ``scan_in[n]``, ``scan_out[n]``
 8      fab_clk    431             ``scan_in[8]``, ``scan_out[8]``
 =====  =========  ==============  ====================================
 
 Core chain ``n`` passes through ``u_tile<n>``, and no chain mixes the two
-clocks. A full load takes 3,184 shift cycles, 31.8 us at 100 MHz. The
-lengths come from ``make scan-shift`` on the final block, in which every
-chain shifted correctly.
+clocks. A full load takes 3,181 shift cycles, 31.8 us at 100 MHz. The
+lengths come from ``make scan-shift`` on the release's block, in which
+every chain shifted correctly. The flow orders the chains by placement on
+each build, so the lengths can differ by a few flops from one build to the
+next.
 
 Port timing budgets
 ===================
@@ -311,11 +315,11 @@ of the block on those layers comes nearer a real SRAM's edge.
 What was run
 ============
 
-``make handoff`` and ``make handoff-check`` on the final block (the ECO's
-result, through its threshold-voltage round, commit e0ec9fb) and the tile
-wrote every view. ``make handoff-liberty`` found the models in agreement
-with sign-off at every port to within 0.43 ps at the block and 0.28 ps at
-the tile (788 and 1,308 port checks), and its bad input failed. The
+``make handoff`` and ``make handoff-check`` in the release build (commit
+fd1dc35, run by ``make signoff``) wrote every view of the block and the
+tile. ``make handoff-liberty`` found the models in agreement with sign-off
+at every port to within 0.61 ps at the block and 0.28 ps at the tile (788
+and 1,308 port checks), and its bad input failed. The
 integration check passed: the stand-in of 170.262 x 193.455 um sits in the
 upper right quarter of the 340.524 x 386.91 um box, 0.045 um above the
 band, with 177 bottom and 37 notch pins on their edges, and the GDS holds

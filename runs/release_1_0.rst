@@ -2,18 +2,164 @@
 Release 1.0, clean build
 =========================
 
-Release 1.0 was not made. The block's final database passes sign-off, but
-it is not from one clean build, and two of the project's own targets are
-open. This record gives the clean build that was to be the release, as far
-as it went, and the steps that finished the block on a copy of it.
+Release 1.0 is commit fd1dc35, built from a clean clone with an empty
+``build/`` (the third clean build below). Both levels pass the sign-off
+command: SIGNOFF PASS for ofw_tile (28 checks) and for ofw_top (30 checks).
+The block is not signed off against the project's own targets: the clock
+tree check and the hold buffer check fail on it (``signoff/pending``), so
+``make signoff`` ends with status 2.
 
-The build is a clean clone of the repository in a folder of its own, with an
-empty ``build/``, built with ``make signoff`` on 15 cores: the tile at four
-threads, the block at eight, and three make jobs. Nothing was copied in
-from the working build.
+Third clean build
+=================
+
+A clean clone of commit c5a0730 in a folder of its own, with an empty
+``build/``, ran ``make -k -j3 signoff`` on 15 cores from 16:51: the tile's
+flow at eight threads to placement, four for its clock tree and views and
+twelve for its detailed route, the block's at twelve, sign-off at eight
+jobs. Commit c5a0730 raised those counts from four and eight, so that the
+build fits a session; the tile's layout came out the same as at four threads
+(wire length 103,314 um, setup +34.57 ps at SS, hold +19.19 ps at FF, as in
+``runs/signoff.csv``). At 18:41 the clone was fast-forwarded to commit
+e847d57, which changes the clock tree check and records only; no stage's
+inputs changed.
+
+That command built both levels to GDS and signed off the tile, and the
+block's sign-off failed ``clocks`` on three port registers 68.7 ps behind
+the mean at SS (``runs/top_eco.rst``, "Port registers clocked late"):
+
+.. code-block:: text
+
+   ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_top    SIGNOFF FAIL ofw_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` on the tile, in a folder of its own from 19:26
+to 19:53, gave SIGNOFF PASS with the same 28 checks. Commit fd1dc35 added
+the threshold-voltage round's rule for late port registers, and mended the
+hand-off SDC writer, which had stopped on a comment of the constraints.
+The build was stopped at 20:41, with its own checks running, fast-forwarded
+to fd1dc35 and started again with the same command: the stamps left every
+stage before the threshold-voltage round as it was, so that round, the
+flow's report and GDS, both levels' sign-off and the own checks ran again.
+
+Stage times
+-----------
+
+==============================  ========  =======  ==============================================
+stage                           ended     minutes  note
+==============================  ========  =======  ==============================================
+tile, synthesis                 16:52     1
+tile, floorplan                 16:53     1
+tile, placement                 16:57     4
+tile, clock tree                17:00     3
+tile, global route              17:04     4
+tile, detailed route            17:12     8        12 threads, no violation left
+tile, final, GDS and views      17:15     3
+block, synthesis                17:16     1
+block, floorplan                17:17     1
+block, placement                17:23     6
+block, clock tree               17:26     3        3,632 hold buffers
+block, global route             17:34     8        4,036 hold buffers
+block, detailed route           18:23     49       one violation left, which the ECO routes again
+block, final report and GDS     18:28     5        setup -17.5 ps SS, hold -1.6 ps FF
+tile, sign-off                  17:26     11       SIGNOFF PASS, 28 checks
+ECO, full route                 19:11     43       no violation left
+ECO, violations left            19:12     1        none
+ECO, timing round               20:01     49       setup -0.0 ps SS, hold -1.6 ps FF once routed
+ECO, threshold-voltage round    20:03     2        setup +15.4 ps SS, hold +3.3 ps FF
+ECO, report and GDS             20:08     5
+block, sign-off                 20:41     33       SIGNOFF FAIL, clocks
+tile, sign-off, ``--release``   19:53     27       SIGNOFF PASS, 28 checks, beside the ECO
+threshold-voltage round again   20:44     2        commit fd1dc35
+report and GDS again            20:49     5
+tile, sign-off again            20:54     12
+block, sign-off again           21:30     36       SIGNOFF PASS, 30 checks
+==============================  ========  =======  ==============================================
+
+The whole build, from an empty ``build/`` to the block's first sign-off
+verdict, took three hours and fifty minutes; the second command, from the
+threshold-voltage round to the end of the own checks, 49 minutes.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_top    SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's ``--release`` run is from the first command (commit c5a0730);
+the tile's stages and files are the same at fd1dc35, whose plain run passed
+again. The block's ``--release`` run (``signoff run signoff/ofw_top.toml
+--release -j 10 --out build/signoff_release_top``) started at 21:31 on the
+same database and had not ended when this record was written.
+
+Own checks
+----------
+
+``make signoff`` ends with the project's own checks on the final layouts,
+and each again on a bad input that must fail. Of the own checks two failed,
+so the command's status is 2:
+
+=====================================  ======  ====================================================
+check                                  result  figures
+=====================================  ======  ====================================================
+tile floorplan and placement, final     pass    57,279 instances with their supplies
+block floorplan and placement, final   pass    161,388 instances with their supplies
+clock tree (``top-check-clock``)       fail    SS: u_tile5 +65.1 ps and u_tile6 +63.6 ps (60);
+                                               core_clk 82.2 ps at wire11273/A, fab_clk 153.7
+                                               ps at clkbuf_0_fab_clk/A (70). TT: 79.7 ps at
+                                               clkbuf_eco_timing_3/A, fab_clk 111.6 ps (60)
+hold buffers (``top-check-holds``)     fail    4,288, target under 2,000; 2,460 not needed by the
+                                               present clocks with 8 ps kept at FF (estimate)
+SLVT share                             pass    hub 20.01%, tile 17.82% (limit 28%)
+hub latency                            pass    14 cycles, limit 14
+scan shift                             pass    tile and block; block chains 3,179 and 431 long
+                                               among the nine
+flat timing                            pass    setup +15.4 ps SS, hold +0.1 ps FF (a hub-to-tile
+                                               crossing into u_tile5)
+hand-off views and checks              pass    Liberty at every port within 0.61 ps (block) and
+                                               0.28 ps (tile); integration check passes
+four-state reset run                   pass
+every bad input                        fail    as each must
+=====================================  ======  ====================================================
+
+The clock tree check passed the rest of its targets: the hub registers'
+mean at 587.5 ps at SS (limit 750), all within 100 ps of it (510.4 to
+654.8 ps), the 129 port registers within 44.3 ps, the other six tiles and
+the nine SRAMs within their windows.
+
+Figures
+-------
+
+================================  ==================================
+figure                            release build, commit fd1dc35
+================================  ==================================
+block setup, SS / TT / FF         +15.4 / +150.9 / +216.9 ps
+block hold, SS / TT / FF          +29.7 / +14.0 / +3.3 ps
+block port skew, SS               44.3 ps
+block power at the workload       167.94 mW
+block IR drop, VDD / VSS          1.06% / 1.03%
+block DRC / router violations     0 / 0
+mutants caught, block             93.3% and 90.0%
+tile setup / hold                 +34.6 ps SS / +19.2 ps FF
+tile power / IR drop              11.09 mW / 0.23%
+die, block                        340.524 x 386.91 um, 131,752 um2
+die, tile                         76.14 x 76.14 um, 5,797.3 um2
+hold buffers, block               4,288
+================================  ==================================
+
+CI (``.ci/run``) passed from a clean clone of commit c5a0730 with an empty
+HOME in 650 s, beside the build's tile flow.
+
+Earlier builds
+==============
+
+The sections below are the first two clean builds, which did not finish.
+They are kept for their stage times and for what they found.
 
 How it ran
-==========
+----------
 
 The build did not run in one piece:
 
@@ -104,7 +250,7 @@ detailed route ended with one M2 spacing violation beside u_sram1, which the
 working build's did not have, and the ECO routes that net again.
 
 Stage times
-===========
+-----------
 
 =========================  ========  =============================
 stage                      minutes   note
@@ -131,7 +277,7 @@ tile, sign-off, release    29        ``--release``, beside the ECO
 =========================  ========  =============================
 
 Verdicts
-========
+--------
 
 .. code-block:: text
 
@@ -159,7 +305,7 @@ passed at the end of the previous session from a clean clone with an empty
 HOME in 808 s.
 
 Second clean build
-==================
+------------------
 
 A clean clone of commit 9f8b8cc started ``make -k -j3 signoff`` at 09:29
 with an empty ``build/``, and was stopped at 09:50 for commit 32b6293,

@@ -60,4 +60,10 @@ top clean build c5a0730      ofw_top    tree         +16.4   0         +19.6    
 top clean build c5a0730      ofw_top    global rte   +1.0    0         +14.0      0         n/a    n/a      top_hold_buffers.rst
 top hold margin 8, try       ofw_top    tree         +16.4   0         +7.7       n/a       n/a    n/a      top_hold_buffers.rst
 top hold margin 8, try       ofw_top    global rte   +4.5    0         +8.0       0         n/a    n/a      top_hold_buffers.rst
+top clean build c5a0730      ofw_top    final        -17.5   -27.5     -1.6       n/a       1      n/a      release_1_0.rst
+top clean build c5a0730      ofw_top    ECO timing   -44.8   n/a       -11.0      n/a       n/a    n/a      release_1_0.rst
+top clean build c5a0730      ofw_top    ECO route    -0.0    0         -1.6       n/a       0      n/a      release_1_0.rst
+top clean build c5a0730      ofw_top    VT round     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
+top clean build c5a0730      ofw_top    sign-off     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
+top clean build fd1dc35      ofw_top    VT round     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

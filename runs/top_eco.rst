@@ -614,3 +614,49 @@ them. The change is a few rows at each clock pin's foot with a placement
 blockage over them, the two buffers placed there and fixed in the tree
 stage, and a new layout; it did not fit the session beside the clean
 build.
+
+Port registers clocked late, commit fd1dc35
+===========================================
+
+On the third clean build (commit c5a0730, ``runs/release_1_0.rst``) the
+block's sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 396 s
+           fail port_skew/func/SS/core_clk: 0.068659 ns (at most 0.05), u_intake/beat_data[13]$_DFF_P_/CLK at 0.6562, mean 0.5876; 3 of 129 port registers over
+           fail port_skew/func/TT/core_clk: 0.05583 ns (at most 0.05), u_intake/beat_data[13]$_DFF_P_/CLK at 0.4882, mean 0.4324; 3 of 129 port registers over
+   SIGNOFF FAIL ofw_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO set the port registers' leaves against a hub mean of 630.1 ps at
+SS, late arrivals (``FLW-0987``), and the threshold-voltage round read
+627.2 ps on the same terms, so the mean hardly moved. The three registers
+sit behind u_intake's beat clock gate, whose feed ``clkbuf_eco_feed_12``
+had a 70.0 ps edge after the extraction; the timing round gave that load a
+buffer of its own, ``clkbuf_eco_timing_2``, one stage more on the way to
+the three registers, as its repeater was for u_tile6 on the final block of
+commit e0ec9fb. The timing round does not time the port registers again,
+and the arrivals before it were not read, so the stage is the likely cause,
+not a measured one.
+
+The threshold-voltage round now takes such registers after the tiles: a
+port register more than 35 ps behind the hub's mean, counted as for the
+tiles, gets the clock buffers ahead of it in SLVT, from its pin back, up to
+five, each kept only if no corner's worst slack falls below its margin.
+On the clean build's timing-round database:
+
+.. code-block:: text
+
+   [INFO FLW-0967] u_intake/beat_data[13]$_DFF_P_/CLK +44.4 ps from the mean after clkbuf_3_5__f_u_intake\/beat_clk_far, clkbuf_eco_timing_2, clkbuf_eco_feed_12, clkbuf_2_2_0_u_intake\/beat_clk, clkbuf_0_u_intake\/beat_clk
+   [INFO FLW-0967] u_intake/beat_data[16]$_DFF_P_/CLK +44.3 ps from the mean after no swap
+   [INFO FLW-0967] u_intake/beat_data[18]$_DFF_P_/CLK +44.3 ps from the mean after no swap
+   [INFO FLW-0968] 3 port registers more than 35.0 ps behind the mean
+   [INFO FLW-0960] swapped: slow setup 15.4 ps, hold 32.4 ps
+   [INFO FLW-0960] swapped: typical setup 148.7 ps, hold 16.0 ps
+   [INFO FLW-0960] swapped: fast setup 218.2 ps, hold 3.3 ps
+
+``signoff run signoff/ofw_top.toml --only clocks,slack`` on that result,
+after the flow's report and GDS, in a work folder of its own: clocks 16 of
+16 and slack 42 of 42 passed. The rule's tile part was made a procedure
+shared with the port registers; the round wrote the same swaps before and
+after that change.
