@@ -4,8 +4,8 @@ Release 1.0, clean build
 
 Release 1.0 is commit fd1dc35, built from a clean clone with an empty
 ``build/`` (the third clean build below). Both levels pass the sign-off
-command: SIGNOFF PASS for ofw_tile (28 checks) and for ofw_top (30 checks).
-The block is not signed off against the project's own targets: the clock
+command: SIGNOFF PASS for ofw_tile (28 checks) and for ofw_top (30 checks),
+with ``--release`` too. The block is not signed off against the project's own targets: the clock
 tree check and the hold buffer check fail on it (``signoff/pending``), so
 ``make signoff`` ends with status 2.
 
@@ -87,12 +87,13 @@ Verdicts
    ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_tile   --release: SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    ofw_top    SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ofw_top    --release: SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's ``--release`` run is from the first command (commit c5a0730);
 the tile's stages and files are the same at fd1dc35, whose plain run passed
 again. The block's ``--release`` run (``signoff run signoff/ofw_top.toml
 --release -j 10 --out build/signoff_release_top``) started at 21:31 on the
-same database and had not ended when this record was written.
+same database and passed at 22:07.
 
 Own checks
 ----------
@@ -150,7 +151,8 @@ hold buffers, block               4,288
 ================================  ==================================
 
 CI (``.ci/run``) passed from a clean clone of commit c5a0730 with an empty
-HOME in 650 s, beside the build's tile flow.
+HOME in 650 s, beside the build's tile flow, and from one of commit 6287b81
+(these records) in 888 s, beside the block's ``--release`` run.
 
 Earlier builds
 ==============

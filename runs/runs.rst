@@ -66,4 +66,5 @@ top clean build c5a0730      ofw_top    ECO route    -0.0    0         -1.6     
 top clean build c5a0730      ofw_top    VT round     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
 top clean build c5a0730      ofw_top    sign-off     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
 top clean build fd1dc35      ofw_top    VT round     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
+top clean build fd1dc35      ofw_top    sign-off     +15.4   0         +3.3       n/a       0      5,852    release_1_0.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
