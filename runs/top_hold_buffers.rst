@@ -130,6 +130,35 @@ Attempts
    flow: it halves the buffers before routing, but it misses the target,
    and its cost in the ECO was not measured.
 
+#. Hold delay cells in the tree stage. The platform's list of cells not to
+   use bars every ``*xp*`` cell, and with them the hold cells ``HB1xp67``
+   to ``HB4xp67``, each of which gives the delay of two or three buffers.
+   On the placement of the build that follows the clock inputs' foot rows
+   (``runs/top_clock_tree.rst``), the tree stage ran three times on the
+   same tree (hub registers 601.0 to 709.1 ps at SS in each), the first in
+   the build's folder at twelve threads, the others in a work folder of
+   their own at three, with ``unset_dont_use`` on the named cells ahead of
+   the stage's repair:
+
+   ===================================  ===========  ==========  ==========
+   tree stage, same placement           hold bufs    setup, SS   hold, FF
+   ===================================  ===========  ==========  ==========
+   platform's list, margin 20 ps        4,525        +9.4 ps     +19.8 ps
+   HB1xp67 and HB2xp67, margin 20 ps    2,976        +9.4 ps     +18.2 ps
+   HB1xp67 and HB2xp67, margin 8 ps     1,497        +9.4 ps     +7.5 ps
+   ===================================  ===========  ==========  ==========
+
+   The flow takes the second: the two cells in the tree stage's repair
+   only, at its margin of 20 ps. The later stages load the platform's list
+   again, so the repair after global routing and the ECO's buy plain
+   buffers, as before; HB3xp67 and HB4xp67 stay barred everywhere, since
+   HB4xp67 took 150 ps at SS on a port path in an early ECO. A margin of
+   8 ps before routing was not taken, for the reason of the third attempt:
+   the block loses about 20 ps of hold from global routing to sign-off, and
+   the ECO repairs to 20 ps on the routed block, so the buffers that the
+   tree stage saves there the ECO buys back. The count on the final block
+   is in the table of the build (``runs/release_1_0.rst``).
+
 What is left
 ============
 

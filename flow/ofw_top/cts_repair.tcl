@@ -37,6 +37,60 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 set target [balance_register_mean]
 set moved [balance_groups $block [$block findNet core_clk] $target 20.0 250.0 0.25]
 utl::info FLW 967 [format "%d clock groups moved towards the registers' mean of %.1f ps" $moved $target]
+
+# Clock inputs
+# Each clock pin drives its buffer on the pin channel's foot rows
+# (pins.tcl), which drives the 76 um climb to the band. A clock whose first
+# buffers are not all at the climb's top gets a second buffer there:
+# fab_clk's two stood 8 and 37 um from it on the clean build of commit
+# fd1dc35, and read 154 ps at SS. The foot buffers may now be resized. This
+# follows the balance, which would otherwise hang groups on these nets.
+set input_master [$db findMaster BUFx12_ASAP7_75t_L]
+foreach clock {core_clk fab_clk} {
+  set foot [$block findInst clkbuf_foot_$clock]
+  if {$foot eq "NULL"} {
+    utl::error FLW 998 "clkbuf_foot_$clock is missing"
+  }
+  $foot setDoNotTouch 0
+  lassign [$foot getLocation] pin_x foot_y
+  set pin_x [expr {$pin_x + [[$foot getMaster] getWidth] / 2}]
+  # the climb's top: the first row above the foot at the pin
+  set top_y ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $pin_x && [$box xMax] > $pin_x && [$box yMin] > $foot_y + 10 * $dbu
+        && ($top_y eq "" || [$box yMin] < $top_y)} {
+      set top_y [$box yMin]
+    }
+  }
+  if {$top_y eq ""} {
+    utl::error FLW 998 "no rows above $clock's foot buffer"
+  }
+  set net [[$foot findITerm Y] getNet]
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, (abs($x - $pin_x) + abs($y - $top_y)) / double($dbu))}]
+    }
+  }
+  utl::info FLW 999 [format "%s: %d first buffers up to %.1f um from the climb's top" $clock [llength $loads] $far]
+  if {[llength $loads] > 1 || $far > 15.0} {
+    set top [odb::dbInst_create $block $input_master clkbuf_top_$clock]
+    set top_net [odb::dbNet_create $block clknet_top_$clock]
+    $top_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+    [$top findITerm A] connect $net
+    [$top findITerm Y] connect $top_net
+    $top setLocation [expr {$pin_x - [$input_master getWidth] / 2}] $top_y
+    $top setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 source $::env(TOP_SDC)
 source [file join [file dirname [info script]] free_test_inputs.tcl]
@@ -144,6 +198,14 @@ lassign [scan_cluster_order [dict get $scan_flops fab_clk] $strip_width] order b
 scan_stitch_fabric $block $order
 estimate_parasitics -placement
 
+# Hold delay cells
+# The platform's list bars every *xp* cell, the hold cells HB1xp67 to
+# HB4xp67 too. On this placement the tree stage bought 4,525 buffers without
+# them and 2,976 with HB1xp67 and HB2xp67, at the same setup and hold
+# (runs/top_hold_buffers.rst). HB3xp67 and HB4xp67 stay barred: HB4xp67
+# took 150 ps at SS on a port path in an early ECO. The later stages load
+# the platform's list again.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing_helper -setup -hold -max_buffer_percent 40
 
 detailed_placement

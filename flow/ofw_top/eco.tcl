@@ -68,33 +68,6 @@ proc eco_clock_buffer {master name input x y} {
   return $output
 }
 
-# Clock input
-# The clock pin's wire climbs the 76 um pin channel, which has no rows, to
-# the tree's first buffer at the band. At the specification's port driver
-# (BUFx2) its 9 fF read 80 ps at SS, against 70 for the tree, and 2.3 fF of
-# that was the BUFx12f's input. A BUFx5 there reads 64 ps and still drives
-# the next buffer, 30 um on, at 26 ps.
-set input_master [$db findMaster BUFx5_ASAP7_75t_SL]
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [$block findBTerm [get_full_name $source]]
-    if {$port eq "NULL"} {
-      continue
-    }
-    set loads [[$port getNet] getITerms]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {[regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} {
-      utl::info FLW 992 "[$inst getName] on [$port getName] from [[$inst getMaster] getName] to BUFx5"
-      $inst swapMaster $input_master
-      $inst setPlacementStatus PLACED
-      lappend changed $inst
-    }
-  }
-}
-
 # Long clock feeds
 # A clock buffer's load more than 40 um away that sees more than 55 ps at the
 # slow corner gets repeaters along the feed, up the channel first and then

@@ -109,7 +109,10 @@ proc eco_faster_clock {net offset limit levels alone measure} {
 # On the final block of commit e0ec9fb u_tile6 read +68.6 ps, since the
 # timing round's repeater on its feed came ahead of the ECO's four delay
 # buffers. A tile more than 45 ps behind gets the buffers that clock it
-# alone in SLVT, from its pin back, until it is within 45 ps. Arrivals
+# alone in SLVT, from its pin back, until it is within 45 ps. On the clean
+# build of commit fd1dc35 those ran out with u_tile5 and u_tile6 at +65.1
+# and +63.6 ps, so the next three buffers up, which clock hub registers
+# too, may follow, each under the round's slack rule. Arrivals
 # here are late ones at SS (the latest of all corners); divided by the
 # SDC's late derate they read about 4 ps under the check's midway ones,
 # hence the 15 ps below the target.
@@ -147,8 +150,15 @@ foreach inst [$block getInsts] {
   if {$offset <= 45.0} {
     continue
   }
-  lassign [eco_faster_clock [[$inst findITerm core_clk] getNet] $offset 45.0 1000 1 \
-    [list eco_tile_offset $inst]] offset swapped
+  set net [[$inst findITerm core_clk] getNet]
+  lassign [eco_faster_clock $net $offset 45.0 1000 1 [list eco_tile_offset $inst]] offset swapped
+  while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  if {$offset > 45.0} {
+    lassign [eco_faster_clock $net $offset 45.0 3 0 [list eco_tile_offset $inst]] offset shared
+    lappend swapped {*}$shared
+  }
   utl::info FLW 965 [format "%s registers at %+.1f ps from the mean after %s" [$inst getName] $offset \
     [expr {[llength $swapped] ? [join $swapped ", "] : "no swap"}]]
 }

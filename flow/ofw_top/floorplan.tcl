@@ -42,7 +42,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # The channels of the bottom row carry the block's pins and the climb to the
 # band. A cell there could reach a pin over a tile only across the tile,
 # where no layer runs east and west, so the channels get no rows.
+# The pin channel keeps its bottom rows for the clock inputs' buffers, in a
+# region of their own (pins.tcl).
 for {set n 0} {$n < 3} {incr n} {
   set x [expr {$n * $plan::tile_pitch + $plan::tile_width}]
-  cut_rows $x 0.0 [expr {($n + 1) * $plan::tile_pitch}] [expr {$plan::edge + $plan::tile_height}]
+  set y [expr {$n == 1 ? $plan::foot_top : 0.0}]
+  cut_rows $x $y [expr {($n + 1) * $plan::tile_pitch}] [expr {$plan::edge + $plan::tile_height}]
 }

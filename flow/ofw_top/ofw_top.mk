@@ -23,7 +23,8 @@ TOP_SYNTH_INPUTS = flow/ofw_top/config.mk flow/ofw_top/synth.mk designs/ofw_top.
 TOP_FLOORPLAN_INPUTS = flow/ofw_top/floorplan.mk flow/ofw_top/plan.tcl flow/ofw_top/floorplan.tcl \
 	flow/ofw_top/macros.tcl flow/ofw_top/pdn.tcl flow/ofw_top/pins.tcl flow/ofw_top/free_test_inputs.tcl \
 	flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/scan_stitch.tcl flow/ofw_top/scan_procs.tcl flow/ofw_top/post_place.tcl
+TOP_PLACE_INPUTS = flow/ofw_top/place.mk flow/ofw_top/global_place_post.tcl flow/ofw_top/scan_stitch.tcl \
+	flow/ofw_top/scan_procs.tcl flow/ofw_top/clock_foot.tcl flow/ofw_top/post_place.tcl
 TOP_CTS_INPUTS = flow/ofw_top/cts.mk flow/ofw_top/cts_setup.tcl flow/ofw_top/cts_repair.tcl flow/ofw_top/scan_procs.tcl flow/ofw_top/cts_balance.tcl \
 	flow/ofw_top/free_test_inputs.tcl flow/ofw_top/stage_report.tcl constraints/ofw_top_func.sdc
 TOP_ROUTE_INPUTS = flow/ofw_top/route.mk flow/ofw_top/route_layers.tcl flow/ofw_top/global_route_report.tcl \

@@ -98,3 +98,52 @@ place_in_slots $bottom_ports [pin_slots {M5 M7} $left $right 0.0 1]
 # Notch edge, right of the L's inside corner, on M5 and M7 over the band's top
 place_in_slots [port_names {wake_irq wake_rules* vec_*}] \
   [pin_slots {M5 M7} [expr {$plan::notch_x + 1.0}] [expr {$plan::notch_x + 21.0}] $plan::notch_y -1]
+
+# Clock inputs
+# Each clock pin climbs the 76 um pin channel to the band. With the port
+# driver on the climb, core_clk's first buffer read 82 ps at SS and fab_clk's
+# 154 ps on the clean build of commit fd1dc35, against the tree's 70. Each
+# clock gets a buffer on the channel's foot rows, beside its pin on a row of
+# its own, fixed and kept from the placer's buffer removal. The foot rows
+# become an exclusive region after global placement (clock_foot.tcl).
+set block [ord::get_db_block]
+set x1 [plan::dbu [expr {$plan::tile_pitch + $plan::tile_width}]]
+set x2 [plan::dbu [expr {2 * $plan::tile_pitch}]]
+set foot {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMax] <= [plan::dbu $plan::foot_top]} {
+    lappend foot [list [$box yMin] $row]
+  }
+}
+set foot [lsort -integer -index 0 $foot]
+if {[llength $foot] < 2} {
+  utl::error FLW 998 "[llength $foot] rows at the pin channel's foot, two needed"
+}
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach clock {core_clk fab_clk} entry [lrange $foot 0 1] {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set row [lindex $entry 1]
+  set buffer [odb::dbInst_create $block $master clkbuf_foot_$clock]
+  set net [odb::dbNet_create $block clknet_foot_$clock]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set site [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set x [expr {$row_x + round(($pin_x - [$master getWidth] / 2 - $row_x) / double($site)) * $site}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $row_y
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  utl::info FLW 999 [format "%s: clkbuf_foot_%s at (%.3f, %.3f) um" $clock $clock \
+    [expr {$x / double($plan::dbu)}] [expr {$row_y / double($plan::dbu)}]]
+}
+global_connect

@@ -32,6 +32,8 @@ namespace eval ::plan {
   set box_width [expr {3 * $tile_pitch + $tile_width}]
   set band_bottom [expr {$edge + $tile_height + $lower_channel}]
   set band_top [expr {$band_bottom + $band_height}]
+  # top of the four rows kept at the foot of the pin channel
+  set foot_top [expr {$edge + 4 * $grid_y}]
 
   # The microcontroller takes the upper right quarter, so the box is twice as
   # tall as the notch's lower edge, the band's top, rounded up to whole rows.
