@@ -148,16 +148,34 @@ Attempts
    HB1xp67 and HB2xp67, margin 8 ps     1,497        +9.4 ps     +7.5 ps
    ===================================  ===========  ==========  ==========
 
-   The flow takes the second: the two cells in the tree stage's repair
-   only, at its margin of 20 ps. The later stages load the platform's list
-   again, so the repair after global routing and the ECO's buy plain
-   buffers, as before; HB3xp67 and HB4xp67 stay barred everywhere, since
-   HB4xp67 took 150 ps at SS on a port path in an early ECO. A margin of
-   8 ps before routing was not taken, for the reason of the third attempt:
-   the block loses about 20 ps of hold from global routing to sign-off, and
-   the ECO repairs to 20 ps on the routed block, so the buffers that the
-   tree stage saves there the ECO buys back. The count on the final block
-   is in the table of the build (``runs/release_1_0.rst``).
+   The second went into the flow (commit 05d41eb): the two cells in the
+   tree stage's repair only, at its margin of 20 ps, the later stages with
+   the platform's list as before. Its global route passed with no overflow,
+   setup +4.8 ps at SS, hold +18.2 ps at FF and 3,271 hold buffers. Its
+   detailed route then stood at 30% of its first pass for 44 minutes, all
+   twelve threads busy and 23 GB in use, where the release build's route
+   took two minutes from 30 to 40% and 13 minutes for the whole pass:
+
+   .. code-block:: text
+
+      [INFO DRT-0195] Start 0th optimization iteration.
+          Completing 10% with 0 violations.
+          elapsed time = 00:01:03, memory = 12283.20 (MB).
+          Completing 20% with 2729 violations.
+          elapsed time = 00:02:10, memory = 15244.93 (MB).
+          Completing 30% with 4355 violations.
+          elapsed time = 00:02:34, memory = 15225.09 (MB).
+
+   It was stopped, and the cells were barred again (commit after 05d41eb),
+   so that the build could finish in the session. The likely cause, not
+   proven: HB1xp67 is four sites wide with its input and output 0.07 um
+   apart on M1, and the tree stage puts up to five of them in series
+   beside each other on u_ref_window's shifts. The trial did not reach the
+   ECO, so its final count is not known. A margin of 8 ps before routing
+   was not taken either, for the reason of the third attempt: the block
+   loses about 20 ps of hold from global routing to sign-off, and the ECO
+   repairs to 20 ps on the routed block, so the buffers that the tree stage
+   saves there the ECO buys back.
 
 What is left
 ============

@@ -198,14 +198,6 @@ lassign [scan_cluster_order [dict get $scan_flops fab_clk] $strip_width] order b
 scan_stitch_fabric $block $order
 estimate_parasitics -placement
 
-# Hold delay cells
-# The platform's list bars every *xp* cell, the hold cells HB1xp67 to
-# HB4xp67 too. On this placement the tree stage bought 4,525 buffers without
-# them and 2,976 with HB1xp67 and HB2xp67, at the same setup and hold
-# (runs/top_hold_buffers.rst). HB3xp67 and HB4xp67 stay barred: HB4xp67
-# took 150 ps at SS on a port path in an early ECO. The later stages load
-# the platform's list again.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing_helper -setup -hold -max_buffer_percent 40
 
 detailed_placement
