@@ -86,3 +86,94 @@ from one clock gate's group into another's: the staging, position and
 store groups lie 15 to 50 ps apart, and every shift between two of them is
 a short path. Stitched by location, the chains had needed 9,013 buffers on
 scan inputs alone.
+
+Clock inputs from the channel's foot, commit a02e5cf
+====================================================
+
+Both clock pins sit at the foot of the 12 um pin channel between u_tile1
+and u_tile2, and their wires climb 76 um to the band. The floorplan had cut
+every row out of the channel, so the tree's first buffer stood at the
+climb's top and the port's driver drove the whole climb. The clock tree
+check on the release's block (clean build of commit fd1dc35):
+
+.. code-block:: text
+
+   check_clock_tree: FAIL core_clk slew at 12095 clock network pins: worst 82.2 ps at wire11273/A, at most 70 ps
+   check_clock_tree: FAIL fab_clk slew at 642 clock network pins: worst 153.7 ps at clkbuf_0_fab_clk/A, at most 70 ps
+
+fab_clk's tree started at two buffers 9 and 50 um beyond the climb's top
+(``delaybuf_5_fab_clk`` and ``clkbuf_0_fab_clk``), so its pin drove about
+125 um of wire. The ECO's earlier fix, a BUFx5 in place of the BUFx12f at
+the climb's top, had cut the load by 2 fF and left 82.2 ps.
+
+The fix puts a buffer where the climb starts:
+
+* the pin channel keeps its four bottom rows (``flow/ofw_top/plan.tcl``,
+  ``floorplan.tcl``); the tap cell's end caps close each of them, and the
+  grid's M1 and M2 rails reach the M5 straps that cross the channel;
+* after the pins are placed, each clock pin gets a ``BUFx12`` (LVT) on a
+  foot row of its own, centred on the pin, fixed and marked do-not-touch so
+  that the placer's buffer removal keeps it (``pins.tcl``):
+
+  .. code-block:: text
+
+     [INFO FLW-0999] core_clk: clkbuf_foot_core_clk at (170.100, 0.270) um
+     [INFO FLW-0999] fab_clk: clkbuf_foot_fab_clk at (168.858, 0.540) um
+
+* after global placement the foot rows become an exclusive region with the
+  two buffers in it (``clock_foot.tcl``), so that the detailed placer moves
+  the port buffers that the placer put at the pins up to the band, as
+  before. A hard placement blockage there failed the placement check on the
+  rows' end caps (DPL-0004, "Placed in rows check failed"), and the region
+  present during global placement stopped the placer (GPL-0304, a region
+  with no movable cell);
+* in the tree stage, after the groups are balanced, a clock whose first
+  buffers are not all at the climb's top gets a second ``BUFx12`` there
+  (``cts_repair.tcl``):
+
+  .. code-block:: text
+
+     [INFO FLW-0999] core_clk: 1 first buffers up to 2.8 um from the climb's top
+     [INFO FLW-0999] fab_clk: 2 first buffers up to 49.5 um from the climb's top
+
+The ECO's BUFx5 rule went, since the pin no longer drives the climb.
+
+On the placement of this floorplan, with the placement's wire estimate at
+SS, the edges read 15.4 and 15.7 ps at the foot buffers' inputs, 46.1 ps at
+core_clk's first buffer (137.0 ps on the release's placement) and 39.9 ps
+at fab_clk's buffer at the climb's top, whose two loads read 26.0 and
+21.5 ps.
+
+The routed figures are in ``runs/build_a02e5cf.rst``.
+
+Clock gates placed away from their trees
+----------------------------------------
+
+This build's placement put the clock gates of u_ref_window's staging and
+just-in-time tails, each with a tree of 448 and 392 registers, at
+(148.7, 142.8) and (147.5, 142.8) um, beside their enable logic, while the
+tree builder put each tree's first buffer at the registers' centre, at
+(218.6, 93.2) and (202.3, 95.3) um: each ICGx1 drove 120 um of wire. On the
+release build the gates stood within 1 um of those buffers. The routed
+block read, at the flow's report:
+
+.. code-block:: text
+
+   clkbuf_0_u_ref_window/g_tails.staging_tail_clk/A  320.00  376.46  -56.46 (VIOLATED)
+   u_ref_window/g_tails.u_staging_gate/u_icg/GCLK  320.00  367.67  -47.67 (VIOLATED)
+
+The timing round's slew rule took each gate up two sizes, to ICGx3, the
+largest in its list, and left 161.2 and 129.2 ps at the buffers' inputs:
+
+.. code-block:: text
+
+   [INFO FLW-0972] u_ref_window/g_tails.u_jit_gate/u_icg up to ICGx3_ASAP7_75t_R: 129.2 ps at its loads, 120.8 ps at its output
+   [INFO FLW-0972] u_ref_window/g_tails.u_staging_gate/u_icg up to ICGx3_ASAP7_75t_R: 161.2 ps at its loads, 143.1 ps at its output
+
+The rule splits only a buffer's wire. The fix, not made in this session,
+is at the cause: in the tree stage, a clock gate more than a few um from
+its tree's first buffer moves beside it, and its enable path is repaired
+there (the release build's tree stage read the just-in-time gate's enable
+at -44.8 ps before its repair, so the move is not free); where that fails,
+the timing round puts a repeater halfway on a gate's wire once the gate is
+at its largest size.

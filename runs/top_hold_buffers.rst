@@ -166,7 +166,7 @@ Attempts
           Completing 30% with 4355 violations.
           elapsed time = 00:02:34, memory = 15225.09 (MB).
 
-   It was stopped, and the cells were barred again (commit after 05d41eb),
+   It was stopped, and the cells were barred again (commit a02e5cf),
    so that the build could finish in the session. The likely cause, not
    proven: HB1xp67 is four sites wide with its input and output 0.07 um
    apart on M1, and the tree stage puts up to five of them in series
