@@ -47,7 +47,10 @@ block, detailed route           01:21     59       no violation left
 block, final report and GDS     01:27     6        setup +32.8 ps SS, hold -6.3 ps FF
 ECO, full route                 02:28     61       no violation left
 ECO, violations left            02:29     1        none
-ECO, timing round               running
+ECO, timing round               03:41     72       routed: setup -19.4 ps SS, hold -22.5 ps FF
+ECO, threshold-voltage round    03:52     11       setup +13.4 ps SS, hold -21.7 ps FF
+ECO, report and GDS             04:00     8
+block, sign-off                 running  n/a      slack failed at 04:04, the rest running
 ==============================  ========  =======  ==============================================
 
 The global route and the routed block's report, against the release
@@ -62,9 +65,90 @@ routed, setup SS / hold FF      -17.5 / -1.6 ps      +32.8 / -6.3 ps
 hub registers at SS, routed     538.6 to 698.9 ps    571.9 to 687.9 ps
 ==============================  ===================  ===================
 
-Verdicts
-========
+The timing round and the threshold-voltage round
+=================================================
 
-The timing round, the threshold-voltage round, the block's sign-off and
-the own checks were running when this record was written.
+The timing round found the SRAMs' clocks late and hold short at FF on the
+extracted block, repaired both on estimated wires for what it changed, and
+the route took the hold away again:
 
+.. code-block:: text
+
+   [INFO FLW-0970] extracted: fast setup 177.9 ps, hold -22.5 ps
+   [INFO FLW-0975] u_sram3/u_mem clocked +63.2 ps from the mean: clkbuf_sram_3, clkbuf_sram_3_feed1 to SLVT
+   [INFO FLW-0975] u_sram4/u_mem clocked +61.3 ps from the mean: clkbuf_sram_4, clkbuf_sram_4_feed1 to SLVT
+   [INFO FLW-0970] repaired: fast setup 209.9 ps, hold 8.0 ps
+   [INFO FLW-0970] routed: slow setup -19.4 ps, hold -0.4 ps
+   [INFO FLW-0970] routed: fast setup 172.7 ps, hold -22.5 ps
+
+The threshold-voltage round brought setup to +13.4 ps at SS and left hold
+at -21.7 ps at FF. A timing session at FF on the final database and its
+SPEF gives the worst paths:
+
+.. code-block:: text
+
+   u_sram4/u_mem/addr_in[1] (fakeram_256x128)  462.73  441.02  -21.71 (VIOLATED)
+   u_sram7/u_mem/ce_in (fakeram_256x128)  438.96  417.56  -21.40 (VIOLATED)
+   u_sram7/u_mem/addr_in[7] (fakeram_256x128)  438.96  418.24  -20.72 (VIOLATED)
+
+The first launches from ``u_frame_store/sram_address[33]`` at 349.8 ps and
+is captured at u_sram4's clock pin at 410.5 ps, against the SRAM model's
+50 ps of hold; it already passes three hold buffers. The SRAMs' clocks sit
+40 to 60 ps behind the hub's registers that drive them, and the round
+times its own feed buffers on estimated wires, which read them early (the
+ECO stage keeps 20 ps of hold margin for that reason, the timing round 8).
+The tree stage of this build put u_sram3 and u_sram4 on a branch 95 to
+101 um away, at an estimate of about 615 ps against the registers' 643 ps.
+
+Own checks
+==========
+
+The clock tree check on the final block (``make top-check-clock``):
+
+.. code-block:: text
+
+   check_clock_tree: ok mean arrival of 7825 hub registers 577.4 ps (late 616.9 ps), at most 750 ps
+   check_clock_tree: FAIL hub registers from 476.1 ps (u_ref_window/g_tails.jit_tail[130]$_DFF_P_/CLK) to 659.7 ps (...), spread 183.6 ps, 3 more than 100 ps from the mean
+   check_clock_tree: ok 129 port registers (83 on inputs, 47 on outputs), 0 more than 50 ps from the mean, worst u_intake/low_half[7]$_DFF_P_/CLK (output) at +44.4 ps
+   check_clock_tree: FAIL u_tile6/core_clk 424.3 ps and 216.1 ps inside, registers at +63.0 ps from the mean, within 60 ps
+   check_clock_tree: FAIL u_sram3/u_mem/clk 620.5 ps, +43.1 ps from the mean, from -60 to +10 ps
+   check_clock_tree: FAIL u_sram4/u_mem/clk 624.4 ps, +47.0 ps from the mean, from -60 to +10 ps
+   check_clock_tree: FAIL core_clk slew at 12007 clock network pins: worst 123.4 ps at clkbuf_0_u_ref_window/g_tails.staging_tail_clk/A, at most 70 ps
+   check_clock_tree: ok fab_clk slew at 650 clock network pins: worst 53.9 ps at clkbuf_0_u_regfile/snapshot_clk/A, at most 70 ps
+   check_clock_tree: FAIL core_clk slew at 12007 clock network pins: worst 96.1 ps at clkbuf_0_u_ref_window/g_tails.staging_tail_clk/A, 3 over 60 ps
+   check_clock_tree: ok fab_clk slew at 650 clock network pins: worst 34.2 ps at clkbuf_0_u_regfile/snapshot_clk/A, 0 over 60 ps
+
+(one line shortened). The clock inputs are mended: core_clk's first buffer
+reads 40.7 ps at SS and fab_clk's 35.9 ps, from 82.2 and 153.7 ps on the
+release's block, and fab_clk passes at both corners. u_tile4 and u_tile7,
+which the threshold-voltage round brought in with shared buffers, pass;
+u_tile6 still misses by 3.0 ps. The new misses come from this build's
+placement: the tails' clock gates 120 um from their trees
+(``runs/top_clock_tree.rst``), whose registers are the early end of the
+spread, and the late SRAM clocks above.
+
+The hold buffer check counts 5,745 (target under 2,000; 4,288 on the
+release's block), and the SLVT check passes (hub 19.35%, tile 17.82%).
+The other own checks were running when this record was written.
+
+Verdict
+=======
+
+The block's sign-off failed ``slack`` four minutes in, on the hold at FF
+above:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 238 s
+
+and passed ``lock``, ``placement``, ``size``, ``design``, ``structure``,
+``grid``, ``equiv``, ``crossings``, ``parasitics``, ``electrical`` and
+``corners``. Its other checks, LVS, routing and DRC among them, were
+running when this record was written.
+
+The release's block (commit fd1dc35) stays the signed-off one, and the
+README's figures stay those of its build. What this build shows: rows at
+the pin channel's foot with buffers fixed there route with no violation,
+pass sign-off's placement and grid checks, and mend both clock inputs. The next build needs the clock gates beside their trees and the
+SRAMs' feeds timed on routed wires, or a larger hold margin in the timing
+round, before it can sign off.

@@ -67,4 +67,10 @@ top clean build c5a0730      ofw_top    VT round     +15.4   0         +3.3     
 top clean build c5a0730      ofw_top    sign-off     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
 top clean build fd1dc35      ofw_top    VT round     +15.4   0         +3.3       n/a       0      n/a      release_1_0.rst
 top clean build fd1dc35      ofw_top    sign-off     +15.4   0         +3.3       n/a       0      5,852    release_1_0.rst
+top HB cells 05d41eb         ofw_top    global rte   +4.8    0         +18.2      0         n/a    n/a      top_hold_buffers.rst
+top HB cells 05d41eb         ofw_top    detail rte   n/a     n/a       n/a        n/a       stop   n/a      top_hold_buffers.rst
+top foot rows a02e5cf        ofw_top    global rte   +16.1   0         +19.9      0         n/a    n/a      build_a02e5cf.rst
+top foot rows a02e5cf        ofw_top    final        +32.8   0         -6.3       n/a       0      n/a      build_a02e5cf.rst
+top foot rows a02e5cf        ofw_top    ECO timing   -19.4   n/a       -22.5      n/a       n/a    n/a      build_a02e5cf.rst
+top foot rows a02e5cf        ofw_top    VT round     +13.4   n/a       -21.7      n/a       n/a    n/a      build_a02e5cf.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

@@ -144,7 +144,27 @@ core_clk's first buffer (137.0 ps on the release's placement) and 39.9 ps
 at fab_clk's buffer at the climb's top, whose two loads read 26.0 and
 21.5 ps.
 
-The routed figures are in ``runs/build_a02e5cf.rst``.
+On the final block of the build of commit a02e5cf (``runs/build_a02e5cf.rst``),
+read from its SPEF in a timing session of each corner:
+
+=======================================  ===================  ===================
+clock edge, routed                       release, fd1dc35     a02e5cf
+=======================================  ===================  ===================
+core_clk's first buffer at the climb's   82.2 ps / not read    40.7 / 37.0 ps
+top, SS / TT
+fab_clk's first buffer(s), SS / TT       153.7 / 111.6 ps     35.9 / 32.1 ps (top
+                                                              buffer), 28.7 /
+                                                              23.9 ps beyond it
+foot buffers' inputs, SS / TT            no foot buffer       15.4 / 10.3 ps and
+                                                              15.7 / 10.5 ps
+=======================================  ===================  ===================
+
+The release's TT figure at core_clk's first buffer is not in its check's
+output, which gives only the worst pin (``clkbuf_eco_timing_3/A``, 79.7 ps)
+and the count over 60 ps (two). The clock tree check on that block passes
+fab_clk's slew (53.9 ps at SS and 34.2 ps at TT at its worst pin, deeper in
+its tree) and no longer finds the clock inputs among core_clk's worst; that
+block has other misses, below.
 
 Clock gates placed away from their trees
 ----------------------------------------

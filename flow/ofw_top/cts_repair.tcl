@@ -42,7 +42,7 @@ utl::info FLW 967 [format "%d clock groups moved towards the registers' mean of 
 # Each clock pin drives its buffer on the pin channel's foot rows
 # (pins.tcl), which drives the 76 um climb to the band. A clock whose first
 # buffers are not all at the climb's top gets a second buffer there:
-# fab_clk's two stood 8 and 37 um from it on the clean build of commit
+# fab_clk's two stood 9 and 50 um from it on the clean build of commit
 # fd1dc35, and read 154 ps at SS. The foot buffers may now be resized. This
 # follows the balance, which would otherwise hang groups on these nets.
 set input_master [$db findMaster BUFx12_ASAP7_75t_L]
