@@ -50,7 +50,7 @@ ECO, violations left            02:29     1        none
 ECO, timing round               03:41     72       routed: setup -19.4 ps SS, hold -22.5 ps FF
 ECO, threshold-voltage round    03:52     11       setup +13.4 ps SS, hold -21.7 ps FF
 ECO, report and GDS             04:00     8
-block, sign-off                 running  n/a      slack failed at 04:04, the rest running
+block, sign-off                 running   n/a      slack failed at 04:04, the rest running
 ==============================  ========  =======  ==============================================
 
 The global route and the routed block's report, against the release
