@@ -50,7 +50,7 @@ ECO, violations left            02:29     1        none
 ECO, timing round               03:41     72       routed: setup -19.4 ps SS, hold -22.5 ps FF
 ECO, threshold-voltage round    03:52     11       setup +13.4 ps SS, hold -21.7 ps FF
 ECO, report and GDS             04:00     8
-block, sign-off                 running   n/a      slack failed at 04:04, the rest running
+block, sign-off                 04:48     48       SIGNOFF FAIL: slack, record; DRC passes
 ==============================  ========  =======  ==============================================
 
 The global route and the routed block's report, against the release
@@ -127,9 +127,25 @@ placement: the tails' clock gates 120 um from their trees
 (``runs/top_clock_tree.rst``), whose registers are the early end of the
 spread, and the late SRAM clocks above.
 
-The hold buffer check counts 5,745 (target under 2,000; 4,288 on the
-release's block), and the SLVT check passes (hub 19.35%, tile 17.82%).
-The other own checks were running when this record was written.
+The other own checks on this block:
+
+=====================================  ======  ====================================================
+check                                  result  figures
+=====================================  ======  ====================================================
+block floorplan and placement, final   pass    166,128 instances with their supplies
+hold buffers (``top-check-holds``)     fail    5,745, target under 2,000 (4,288 on the release's)
+SLVT share                             pass    hub 19.35%, tile 17.82% (limit 28%)
+hub latency                            pass    14 cycles, limit 14
+scan shift                             pass    tile and block
+flat timing                            fail    setup -14.4 ps SS (``pix_valid`` to
+                                               ``u_intake/column[1]``), hold -21.4 ps FF
+                                               (``u_frame_store/sram_ce[7]`` to u_sram7)
+four-state reset run                   pass
+hand-off views and checks              not     stopped at 04:49 with the command, not read
+                                       read
+=====================================  ======  ====================================================
+
+Each bad input that had run by 04:49 failed, as it must.
 
 Verdict
 =======
@@ -141,14 +157,34 @@ above:
 
    FAIL  slack        38 of 42 items passed, 238 s
 
-and passed ``lock``, ``placement``, ``size``, ``design``, ``structure``,
-``grid``, ``equiv``, ``crossings``, ``parasitics``, ``electrical`` and
-``corners``. Its other checks, LVS, routing and DRC among them, were
-running when this record was written.
+It passed ``lock``, ``placement``, ``size``, ``design``, ``structure``,
+``grid``, ``equiv``, ``crossings``, ``parasitics``, ``electrical``,
+``corners``, ``exceptions``, ``constrained``, ``clocks`` (16 of 16),
+``sdc``, ``lvs``, ``coverage``, ``bench``, ``macros``, ``power``, ``rtl``,
+``ir``, ``routing``, ``gatesim``, ``mutants``, ``drc`` (2,568 s) and
+``goals``, and failed ``record`` on two figures that differ from the
+recorded release's:
+
+.. code-block:: text
+
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 5935.7, recorded as 5807 (within 116)
+           fail hold_slack_ns: -0.021714, recorded as 0.0016 (within 0.02)
+   SIGNOFF FAIL ofw_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+The slack check's line for the hold miss:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.021714 ns (at least 0), u_frame_store/sram_address[33]$_DFF_P_/QN to u_sram4/u_mem/addr_in[1]; 151 of 20058 endpoints miss, by 0.858 ns in all
+
+The hand-off views and their checks were still running at 04:49, when the
+command was stopped to free the machine; they were not read.
 
 The release's block (commit fd1dc35) stays the signed-off one, and the
 README's figures stay those of its build. What this build shows: rows at
 the pin channel's foot with buffers fixed there route with no violation,
-pass sign-off's placement and grid checks, and mend both clock inputs. The next build needs the clock gates beside their trees and the
+pass sign-off's placement, grid, LVS, routing and DRC checks, and mend both
+clock inputs. The next build needs the clock gates beside their trees and the
 SRAMs' feeds timed on routed wires, or a larger hold margin in the timing
 round, before it can sign off.
