@@ -172,7 +172,9 @@ recorded release's:
            fail hold_slack_ns: -0.021714, recorded as 0.0016 (within 0.02)
    SIGNOFF FAIL ofw_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
-The slack check's line for the hold miss:
+Its figures: setup +18.7 ps at SS, hold -21.7 ps at FF, port skew 44.4 ps,
+power 167.81 mW at the workload, IR drop 1.01%, cell area 5,935.7 um2, no
+DRC or router violation. The slack check's line for the hold miss:
 
 .. code-block:: text
 

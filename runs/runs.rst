@@ -73,4 +73,5 @@ top foot rows a02e5cf        ofw_top    global rte   +16.1   0         +19.9    
 top foot rows a02e5cf        ofw_top    final        +32.8   0         -6.3       n/a       0      n/a      build_a02e5cf.rst
 top foot rows a02e5cf        ofw_top    ECO timing   -19.4   n/a       -22.5      n/a       n/a    n/a      build_a02e5cf.rst
 top foot rows a02e5cf        ofw_top    VT round     +13.4   n/a       -21.7      n/a       n/a    n/a      build_a02e5cf.rst
+top foot rows a02e5cf        ofw_top    sign-off     +18.7   n/a       -21.7      n/a       0      5,936    build_a02e5cf.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
