@@ -155,20 +155,75 @@ foreach {name net_name} $::sram_clock_nets {
     $name $feed $feed_repeaters $estimate $target]
 }
 
-# The macro tree reaches some tiles over a long wire, with a slow edge at
-# the tile's clock pin. Such a pin gets a buffer of its own beside it.
+# The macro tree reaches some tiles over long wires, with a slow edge at
+# their clock pins: on one tree of this stage, with the clock gates moved to
+# their registers, a single leaf drove u_tile4 to u_tile7 over about 350 um. Each tile pin over the limit gets a
+# buffer of its own halfway along its wire, or as near it as a point off the
+# macros allows, so that neither half is long. All pins are measured before
+# any is buffered: an edited net reads no wire until the next estimate, and
+# u_tile5 to u_tile7 were passed over at 157 to 169 ps that way.
 estimate_parasitics -placement
 set tile_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set slow_tiles {}
 foreach cell [get_cells -hierarchical -filter "ref_name == ofw_tile"] {
   set name [get_full_name $cell]
-  set pin [get_pins $name/core_clk]
-  set slew [get_property $pin slew_max]
-  if {$slew <= $::env(TOP_CLOCK_SLEW)} {
-    continue
+  set slew [get_property [get_pins $name/core_clk] slew_max]
+  if {$slew > $::env(TOP_CLOCK_SLEW)} {
+    lappend slow_tiles $name $slew
   }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+# off every macro by 3 um
+proc tile_feed_point_free {boxes x y} {
+  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $boxes {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach {name slew} $slow_tiles {
   set iterm [[$block findInst $name] findITerm core_clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set feed [$iterm getNet]
+  lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+  set span [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  set point [list $pin_x $pin_y]
+  set share 1.0
+  foreach try {0.5 0.4 0.6 0.3 0.7} {
+    set along [expr {$try * $span}]
+    set step_x [expr {$pin_x > $driver_x ? 1 : -1}]
+    set step_y [expr {$pin_y > $driver_y ? 1 : -1}]
+    set found_point 0
+    foreach first {x y} {
+      if {$first eq "x"} {
+        set leg [expr {abs($pin_x - $driver_x)}]
+        set x [expr {$driver_x + $step_x * min($along, $leg)}]
+        set y [expr {$driver_y + $step_y * max(0, $along - $leg)}]
+      } else {
+        set leg [expr {abs($pin_y - $driver_y)}]
+        set y [expr {$driver_y + $step_y * min($along, $leg)}]
+        set x [expr {$driver_x + $step_x * max(0, $along - $leg)}]
+      }
+      if {[tile_feed_point_free $macro_boxes $x $y]} {
+        set point [list $x $y]
+        set share $try
+        set found_point 1
+        break
+      }
+    }
+    if {$found_point} {
+      break
+    }
+  }
+  lassign $point x y
   set buffer [odb::dbInst_create $block $tile_buffer clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
@@ -176,9 +231,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name == ofw_tile"] {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 964 [format "%s/core_clk slew %.1f ps, buffered" $name $slew]
+  utl::info FLW 964 [format "%s/core_clk slew %.1f ps, buffered at %.0f%% of its %.0f um wire" \
+    $name $slew [expr {100 * $share}] [expr {$span / double($dbu)}]]
 }
 global_connect
 detailed_placement

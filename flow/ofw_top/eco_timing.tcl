@@ -288,12 +288,21 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 eco_report "repaired"
 
 # Legalize what changed, a site of padding on each side
+# A cell swapped to a master of its own width, such as the SRAMs' clock
+# buffers in SLVT, keeps its place. Freed and padded, it was moved: on the
+# block of commit a02e5cf clkbuf_sram_4 went 12 um and its feed 26 um from
+# where the round had timed them, u_sram4's clock came 6 ps later at FF, and
+# hold at its inputs read -21.7 ps after the route (runs/build_a02e5cf.rst).
 set free {}
 set resized 0
+set in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    set width [[$db findMaster [dict get $masters $name]] getWidth]
+    if {$width == [[$inst getMaster] getWidth] && [$inst getPlacementStatus] ne "PLACED"} {
+      incr in_place
+    } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
     incr resized
@@ -302,7 +311,7 @@ foreach inst [$block getInsts] {
     lappend free $inst
   }
 }
-utl::info FLW 976 "[expr {[llength $free] - $resized}] new cells, $resized resized"
+utl::info FLW 976 "[expr {[llength $free] - $resized + $in_place}] new cells, $resized resized, $in_place of them in place"
 if {![llength $free]} {
   utl::error FLW 976 "the timing round changed nothing"
 }
