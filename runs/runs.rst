@@ -74,4 +74,10 @@ top foot rows a02e5cf        ofw_top    final        +32.8   0         -6.3     
 top foot rows a02e5cf        ofw_top    ECO timing   -19.4   n/a       -22.5      n/a       n/a    n/a      build_a02e5cf.rst
 top foot rows a02e5cf        ofw_top    VT round     +13.4   n/a       -21.7      n/a       n/a    n/a      build_a02e5cf.rst
 top foot rows a02e5cf        ofw_top    sign-off     +18.7   n/a       -21.7      n/a       0      5,936    build_a02e5cf.rst
+top gates moved 844ccd9      ofw_top    tree         +0.2    0         +18.6      n/a       n/a    n/a      build_844ccd9.rst
+top gates moved 844ccd9      ofw_top    global rte   +7.1    0         +20.0      0         n/a    n/a      build_844ccd9.rst
+top gates moved 844ccd9      ofw_top    final        +16.2   0         -2.1       n/a       0      n/a      build_844ccd9.rst
+top gates moved 844ccd9      ofw_top    ECO timing   -25.5   n/a       -2.3       n/a       n/a    n/a      build_844ccd9.rst
+top gates moved 844ccd9      ofw_top    ECO route    +5.4    n/a       +8.1       n/a       0      n/a      build_844ccd9.rst
+top gates moved 844ccd9      ofw_top    sign-off     +6.0    n/a       +8.1       n/a       0      5,854    build_844ccd9.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

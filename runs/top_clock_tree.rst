@@ -190,10 +190,15 @@ largest in its list, and left 161.2 and 129.2 ps at the buffers' inputs:
    [INFO FLW-0972] u_ref_window/g_tails.u_jit_gate/u_icg up to ICGx3_ASAP7_75t_R: 129.2 ps at its loads, 120.8 ps at its output
    [INFO FLW-0972] u_ref_window/g_tails.u_staging_gate/u_icg up to ICGx3_ASAP7_75t_R: 161.2 ps at its loads, 143.1 ps at its output
 
-The rule splits only a buffer's wire. The fix, not made in this session,
-is at the cause: in the tree stage, a clock gate more than a few um from
-its tree's first buffer moves beside it, and its enable path is repaired
-there (the release build's tree stage read the just-in-time gate's enable
-at -44.8 ps before its repair, so the move is not free); where that fails,
-the timing round puts a repeater halfway on a gate's wire once the gate is
-at its largest size.
+The rule splits only a buffer's wire. The release build's tree stage had
+moved 113 of the 115 gates (``3_place.odb`` to ``4_cts.odb``), the tails'
+gates to within 7 um of their registers' centre, and the build of commit
+a02e5cf moved none; which step of the tree builder had moved them was not
+found, and the one difference seen in the two logs is that the builder now
+starts from the foot buffer's net. Commit 844ccd9 moves each gate more than
+10 um from its registers' centre onto the register nearest that centre
+before the tree is built (81 gates on this placement). On its block the
+tails' gates stand within 15 um of their trees' first buffers, and the
+hub's spread is 135.4 ps with no register more than 100 ps from the mean;
+u_intake's two gates still stand 76 to 78 um from theirs and read 87.9 ps
+at SS (``runs/build_844ccd9.rst``).
