@@ -180,12 +180,17 @@ proc eco_feed_path {block driver_x driver_y x y step} {
 
 set feeds [dict create]
 set feed_nets [dict create]
+# A clock gate's output counts as a feed too: on the block of commit 844ccd9
+# u_intake's two gates stood 77 um from the first buffers of their trees,
+# 87.9 ps at SS there after the timing round had sized both gates up.
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
     continue
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^(BUF|ICG)} [$master getName]]
+      || ([$net getSigType] ne "CLOCK" && ![string match ICG* [$master getName]])} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -285,6 +290,17 @@ dict for {name driver} $leaves {
   lappend changed $inst
 }
 
+# The repeaters' nets made above have no parasitics yet, and the rules below
+# read arrivals through them. They get the placement's estimate, and every
+# net that the SPEF names takes its extracted values back.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+  }
+}
+eco_parasitics
+
 # Port registers
 # Sign-off holds the registers on port paths within 5% of the period (50 ps)
 # of their mean.
@@ -317,21 +333,20 @@ foreach clock [all_clocks] {
     lappend sources [get_full_name $object]
   }
 }
-# functional data ports: the test inputs are free here, and the resets are
-# timed without the clock's latency
+# Every port but the clocks, the resets (timed without the clock's latency)
+# and test_mode and scan_en (held at 0 in the functional mode), as sign-off
+# counts them: the scan ports too, whose chain-end registers sign-off holds
+# to the same window. On the block of commit 844ccd9 the rule left them
+# out, and u_core_cross/queue_write[1], which drives scan_out[1], stood
+# 65 ps after the mean before the ECO and 55.9 ps after it at sign-off.
 set data_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name ni $sources && ![regexp {^(scan_|test_mode|.*_rst_n)} $name]} {
+  if {$name ni $sources && ![regexp {^(test_mode|scan_en|.*_rst_n)$} $name]} {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+set data_outputs [all_outputs]
 set port_cells [dict create]
 foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
   if {![sta::is_clock $pin] && [get_property $pin direction] eq "input"
@@ -465,10 +480,61 @@ proc eco_drives_macro {net} {
   }
   return 0
 }
+# No leaf takes more than 16 registers: on the block of commit 844ccd9 three
+# squares gave one leaf 55, 53 and 43, which the timing round sized up to
+# BUFx16f and which still read 74.9 ps at TT at their registers; the
+# release's port leaves took 1 to 15. A larger group is cut into equal
+# parts along its longer side.
+set leaf_limit 16
+set chunks {}
+dict for {key pins} $groups {
+  set placed {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap item $placed {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $placed {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set placed [lsort -integer -index $axis $placed]
+  set parts [expr {int(ceil([llength $placed] / double($leaf_limit)))}]
+  set size [expr {int(ceil([llength $placed] / double($parts)))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    lappend chunks [list [lindex $key 0] [lmap item [lrange $placed $first [expr {$first + $size - 1}]] {lindex $item 2}]]
+  }
+}
+
+# A clock buffer left without loads goes, and so on up the tree: on the
+# block of commit 844ccd9 four emptied leaves stayed, driving nothing.
+proc eco_remove_empty {net} {
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0
+        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    utl::info FLW 979 "[$inst getName] removed with its net [$net getName], which had no loads left"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
+  }
+}
+
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set index 0
-dict for {key pins} $groups {
-  set gate [lindex $key 0]
+set left [dict create]
+foreach chunk $chunks {
+  lassign $chunk gate pins
   set sum_x 0
   set sum_y 0
   foreach iterm $pins {
@@ -507,6 +573,7 @@ dict for {key pins} $groups {
   set leaf [eco_clock_buffer $leaf_master eco_port_$index $best \
     [expr {($x + $best_x) / 2}] [expr {($y + $best_y) / 2}]]
   foreach iterm $pins {
+    dict set left [[$iterm getNet] getName] 1
     $iterm disconnect
     $iterm connect $leaf
   }
@@ -514,13 +581,15 @@ dict for {key pins} $groups {
     $index [llength $pins] [expr {$best_estimate - $port_mean}] $port_mean]
   incr index
 }
-
-# The nets made above have no parasitics. They get the placement's estimate,
-# and every net that the SPEF names takes its extracted values back.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+foreach name [dict keys $left] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    eco_remove_empty $net
+  }
 }
+
+# the new leaves' nets
+eco_parasitics
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set inside [expr {[[$inst getMaster] getName] eq "ofw_tile" ? $tile_inside : 0.0}]
