@@ -80,4 +80,8 @@ top gates moved 844ccd9      ofw_top    final        +16.2   0         -2.1     
 top gates moved 844ccd9      ofw_top    ECO timing   -25.5   n/a       -2.3       n/a       n/a    n/a      build_844ccd9.rst
 top gates moved 844ccd9      ofw_top    ECO route    +5.4    n/a       +8.1       n/a       0      n/a      build_844ccd9.rst
 top gates moved 844ccd9      ofw_top    sign-off     +6.0    n/a       +8.1       n/a       0      5,854    build_844ccd9.rst
+top ECO leaves 9fef31f       ofw_tile   sign-off     +34.6   n/a       +19.2      n/a       0      3,349    build_9fef31f.rst
+top ECO leaves 9fef31f       ofw_top    ECO timing   -38.2   n/a       -0.5       n/a       n/a    n/a      build_9fef31f.rst
+top ECO leaves 9fef31f       ofw_top    ECO route    +32.4   n/a       +4.4       n/a       0      n/a      build_9fef31f.rst
+top ECO leaves 9fef31f       ofw_top    sign-off     +32.4   n/a       +4.4       n/a       0      5,859    build_9fef31f.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

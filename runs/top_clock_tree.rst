@@ -202,3 +202,13 @@ tails' gates stand within 15 um of their trees' first buffers, and the
 hub's spread is 135.4 ps with no register more than 100 ps from the mean;
 u_intake's two gates still stand 76 to 78 um from theirs and read 87.9 ps
 at SS (``runs/build_844ccd9.rst``).
+
+The block of commit 9fef31f meets every Clocking target. Its ECO counts
+the port registers as sign-off does (129, with the scan ports), gives no
+new leaf more than 16 registers, removes the leaves it empties and repeats
+clock gates' long outputs, u_intake's two among them. ``make
+top-check-clock`` on its final layout passes at SS and TT: spread 149.4 ps,
+port registers within 39.1 ps, tiles from -32.6 to +15.1 ps, SRAMs from
+-54.5 to -18.8 ps, the worst tree pin 57.8 ps at SS and 52.6 ps at TT,
+and sign-off's ``clocks`` passes its 16 items (``runs/build_9fef31f.rst``).
+Hold buffers are 4,731 on that block.
