@@ -208,6 +208,14 @@ models carry the insertion in their arcs and, as ``min_clock_tree_path`` and
 tree built to the latter would balance to the latest register, not to the
 mean.
 
+The block of commit 9fef31f, built after the release with rows added at
+the clock pins' foot, and not from a clean folder
+(``runs/build_9fef31f.rst``), moves these figures: core_clk 542.5 ps at SS and 328.3 ps at FF, fab_clk 254.8
+and 153.1 ps, its port registers within 39.1 ps of the mean. ``make
+handoff`` wrote its views and ``make handoff-check`` passed on them (the
+Liberty within 1.65 ps of sign-off at every port); the rest of this
+document gives the release's block.
+
 Resets
 ======
 
