@@ -93,9 +93,11 @@ the notch, the top edge of the hub band to the right of the L's corner. The
 table below is generated from the hand-off LEF by
 ``scripts/handoff_pin_table.tcl`` (``make handoff-pin-table``) and pasted
 here, from the LEF of the release's block (clean build of commit fd1dc35).
-Positions are pin centres along the edge. The flow places the pins in
-their edge ranges on each build, so the order within a range can change
-from one build to the next; the ranges and layers stay.
+Positions are pin centres along the edge. In this block the order within
+a range follows the ports' object handles in the flow's memory, so it
+changed from one build to the next and interleaves the bits of most
+buses (``runs/pin_order.rst``). The flow now orders each range by name,
+bit 0 first; the ranges and layers stay.
 
 =================  ====================  =========  ======  ======================================================
 edge               pins                  direction  layers  position

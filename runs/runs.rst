@@ -84,4 +84,6 @@ top ECO leaves 9fef31f       ofw_tile   sign-off     +34.6   n/a       +19.2    
 top ECO leaves 9fef31f       ofw_top    ECO timing   -38.2   n/a       -0.5       n/a       n/a    n/a      build_9fef31f.rst
 top ECO leaves 9fef31f       ofw_top    ECO route    +32.4   n/a       +4.4       n/a       0      n/a      build_9fef31f.rst
 top ECO leaves 9fef31f       ofw_top    sign-off     +32.4   n/a       +4.4       n/a       0      5,859    build_9fef31f.rst
+top pins by name, 3 threads  ofw_top    tree         +0.8    0         +19.1      n/a       n/a    n/a      pin_order.rst
+top pins by name, 3 threads  ofw_top    global rte   +10.2   0         +19.9      0         n/a    n/a      pin_order.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================

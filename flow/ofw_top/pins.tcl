@@ -70,12 +70,12 @@ proc place_in_slots {ports slots} {
   }
 }
 
+# Port names in dictionary order, so a bus runs bit 0 first. Sorted by
+# name, not by the port objects, whose handles carry memory addresses.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
   return $names
 }
