@@ -85,5 +85,9 @@ top ECO leaves 9fef31f       ofw_top    ECO timing   -38.2   n/a       -0.5     
 top ECO leaves 9fef31f       ofw_top    ECO route    +32.4   n/a       +4.4       n/a       0      n/a      build_9fef31f.rst
 top ECO leaves 9fef31f       ofw_top    sign-off     +32.4   n/a       +4.4       n/a       0      5,859    build_9fef31f.rst
 top pins by name, 3 threads  ofw_top    tree         +0.8    0         +19.1      n/a       n/a    n/a      pin_order.rst
+top clean build 9cb725b      ofw_top    global rte   +25.2   0         +14.7      0         n/a    n/a      build_9cb725b_clean.rst
+top clean build 9cb725b      ofw_top    final        +29.9   0         -7.4       n/a       0      n/a      build_9cb725b_clean.rst
+top clean build 9cb725b      ofw_top    ECO route    +5.5    n/a       -15.3      n/a       0      n/a      build_9cb725b_clean.rst
+top clean build 9cb725b      ofw_top    sign-off     +2.3    0         -15.3      n/a       0      5,983    build_9cb725b_clean.rst
 top pins by name, 3 threads  ofw_top    global rte   +10.2   0         +19.9      0         n/a    n/a      pin_order.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
