@@ -4,8 +4,9 @@
 # -4.9 ps at FF, after +8.4 ps before the route. This round mends what is
 # left without routing: a cell swapped between ASAP7's LVT, RVT and SLVT
 # masters keeps its footprint and pins, so wires and fill stand. Hold gets a
-# slower master on the data path (LVT or SLVT to RVT), then faster clock
-# buffers ahead of the capture register (LVT to SLVT); setup a faster data
+# slower master on the data path (LVT or SLVT to RVT), then slower clock
+# buffers behind the launching register (to RVT), then faster ones ahead
+# of the capture register (LVT to SLVT); setup a faster data
 # path cell. Tiles and port registers clocked late get faster clock
 # buffers first. A swap that leaves any corner's worst slack below the
 # margin it had is taken back.
@@ -236,9 +237,71 @@ proc eco_paths {corner side} {
         lappend cells [$inst getName]
       }
     }
-    lappend found [list [get_full_name [get_property $path endpoint]] $cells]
+    lappend found [list [get_full_name [get_property $path endpoint]] $cells \
+      [get_full_name [get_property $path startpoint]]]
   }
   return $found
+}
+
+# worst hold slack at one endpoint
+proc eco_hold_slack {corner endpoint_name} {
+  set to [get_pins -quiet $endpoint_name]
+  if {$to eq ""} {
+    set to [get_ports $endpoint_name]
+  }
+  set slack 1e9
+  foreach path [find_timing_paths -path_delay min -corner $corner -to $to -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+# Launch clock later
+# The clock buffers of a launching register to RVT, from its pin back and
+# through clock gates, sixteen at most, until the path meets the margin.
+# On the clean build of commit 9cb725b the hold misses at the SRAMs' write
+# data came from u_intake's high_half registers, clocked 100 ps ahead of
+# the SRAMs at FF, through five hold buffers already in RVT: the data side
+# had nothing left to swap, and their clock path has sixteen LVT buffers.
+proc eco_later_launch {corner startpoint_name endpoint_name} {
+  global margin
+  set swapped 0
+  set pin [get_pins -quiet $startpoint_name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock]} {
+    return 0
+  }
+  set clock_pin [[$iterm getInst] findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return 0
+  }
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 16 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
+    if {[eco_hold_slack $corner $endpoint_name] >= $margin} {
+      break
+    }
+    set cell [[$net getFirstOutput] getInst]
+    set name [[$cell getMaster] getName]
+    if {[string match ICG* $name]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {![string match BUF* $name]} {
+      break
+    }
+    foreach from {SL L} {
+      set master [eco_flavour $cell $from R]
+      if {$master ne "" && [eco_try $cell $master]} {
+        incr swapped
+        break
+      }
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $swapped
 }
 
 set swaps 0
@@ -246,7 +309,7 @@ foreach round {1 2 3} {
   set found 0
   foreach corner $::env(CORNERS) {
     foreach item [eco_paths $corner min] {
-      lassign $item endpoint_name cells
+      lassign $item endpoint_name cells startpoint_name
       incr found
       set fixed 0
       foreach name $cells {
@@ -263,12 +326,20 @@ foreach round {1 2 3} {
       if {$fixed} {
         continue
       }
-      # the capture register's clock buffers, up to four from its pin
+      incr swaps [eco_later_launch $corner $startpoint_name $endpoint_name]
+      if {[eco_hold_slack $corner $endpoint_name] >= $margin} {
+        continue
+      }
+      # the capture register's clock buffers, up to four from its pin; an
+      # SRAM's clock pin is clk
       set endpoint [sta::sta_to_db_pin [get_pins -quiet $endpoint_name]]
       if {$endpoint eq "NULL" || $endpoint eq ""} {
         continue
       }
       set clock_pin [[$endpoint getInst] findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        set clock_pin [[$endpoint getInst] findITerm clk]
+      }
       if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         continue
       }
