@@ -90,4 +90,6 @@ top clean build 9cb725b      ofw_top    final        +29.9   0         -7.4     
 top clean build 9cb725b      ofw_top    ECO route    +5.5    n/a       -15.3      n/a       0      n/a      build_9cb725b_clean.rst
 top clean build 9cb725b      ofw_top    sign-off     +2.3    0         -15.3      n/a       0      5,983    build_9cb725b_clean.rst
 top pins by name, 3 threads  ofw_top    global rte   +10.2   0         +19.9      0         n/a    n/a      pin_order.rst
+top 9cb725b, new VT round    ofw_top    ECO VT       +5.5    n/a       +3.8       n/a       n/a    n/a      eco_vt_hold.rst
+top 9cb725b, new VT round    ofw_top    sign-off     +2.4    0         +3.8       n/a       0      5,983    eco_vt_hold.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
