@@ -92,4 +92,11 @@ top clean build 9cb725b      ofw_top    sign-off     +2.3    0         -15.3    
 top pins by name, 3 threads  ofw_top    global rte   +10.2   0         +19.9      0         n/a    n/a      pin_order.rst
 top 9cb725b, new VT round    ofw_top    ECO VT       +5.5    n/a       +3.8       n/a       n/a    n/a      eco_vt_hold.rst
 top 9cb725b, new VT round    ofw_top    sign-off     +2.4    0         +3.8       n/a       0      5,983    eco_vt_hold.rst
+top clean build 57dfc97      ofw_tile   sign-off     +34.6   0         +19.2      n/a       0      3,349    build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    tree         +0.8    0         +19.1      n/a       n/a    n/a      build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    final        -11.7   -21.8     +6.0       n/a       n/a    n/a      build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    ECO timing   +10.7   n/a       +8.2       n/a       n/a    n/a      build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    ECO route    -21.0   n/a       -13.8      n/a       0      n/a      build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    VT round     +29.0   0         +3.1       n/a       0      n/a      build_57dfc97_clean.rst
+top clean build 57dfc97      ofw_top    sign-off     +24.7   0         +3.1       n/a       0      5,944    build_57dfc97_clean.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
