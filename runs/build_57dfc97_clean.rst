@@ -3,8 +3,9 @@ Clean build of commit 57dfc97
 ======================================
 
 A clean clone of commit 57dfc97, with an empty ``build/``, ran ``make -k
--j3 signoff`` from 01:12 on 15 cores (its own checks were still running
-their bad cases at 06:16, when this record was written), at the Makefile's thread
+-j3 signoff`` from 01:12 to 06:24 on 15 cores; make ended with
+status 2 on the block's sign-off (record), the clock check and the hold
+buffer count, at the Makefile's thread
 counts. It is the first clean build with the block's pins ordered by name
 (``runs/pin_order.rst``) and the threshold-voltage round's slower launch
 clocks (``runs/eco_vt_hold.rst``).
@@ -61,7 +62,7 @@ ECO, threshold-voltage round    05:01     4        66 swaps; +29.0 ps SS, +3.1 p
 ECO, report and GDS             05:07     6        5,561 hold buffers
 block, sign-off                 05:58     51       SIGNOFF FAIL: record alone; beside the record
                                                    run and the own checks
-own checks                      06:16     n/f      see below
+own checks                      06:24     26       see below
 ==============================  ========  =======  ==============================================
 
 The clock tree and global route stages gave the same figures as the
@@ -87,7 +88,7 @@ flat timing                            pass    setup +19.2 ps SS, hold +3.1 ps F
 hand-off views and checks              pass    Liberty within 0.30 ps (block) and 0.28 ps
                                                (tile); integration check pass
 four-state reset run                   pass
-every bad input                        n/f     those seen by 06:16 failed, as each must
+every bad input                        fail    as each must (29 cases)
 =====================================  ======  ====================================================
 
 The clock tree check passed the rest at SS: hub mean 599.4 ps, hub
@@ -115,3 +116,6 @@ at FF on the extracted block; the route after it read -21.0 and -13.8 ps.
 The threshold-voltage round then mended both without routing (+29.0 and
 +3.1 ps), 66 swaps. The launch-side rule of commit 57dfc97 made 36 of those swaps, clock
 buffers to RVT.
+
+Picture: ``runs/ofw_top_57dfc97_final.png`` (``make top-image`` on this
+build).
