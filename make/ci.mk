@@ -5,7 +5,7 @@ CI_THREADS = 4
 CI_SIGNOFF = signoff run -j 6
 CI_OPENROAD = openroad -no_init -no_splash -threads $(CI_THREADS) -exit
 
-.PHONY: ci ci-function-tile ci-function-top ci-layout ci-early-tile ci-early-top
+.PHONY: ci ci-function-tile ci-function-top ci-layout ci-early-tile ci-early-top ci-reset-ports
 
 # The tile gets a work folder of its own, so that CI in a working copy never
 # rewrites the full flow's placement under its clock tree and routing.
@@ -21,7 +21,7 @@ ci-function-top:
 
 ci-layout:
 	$(MAKE) --no-print-directory NUM_CORES=$(CI_THREADS) tile-check-placed tile-check-placed-bad \
-		tile-check-floorplan tile-check-floorplan-bad ci-early-tile ci-early-top
+		tile-check-floorplan tile-check-floorplan-bad ci-early-tile ci-early-top ci-reset-ports reset-ports-bad
 
 ci-early-tile: $(TILE_RESULTS)/3_place.odb
 	$(CI_SIGNOFF) signoff/ofw_tile.toml -D variant=$(TILE_VARIANT) --early $< --out $(CI_WORK)/early_tile
@@ -60,6 +60,12 @@ $(CI_TOP_WORK)/outline.mk: $(CI_TILE_VIEWS)/ofw_tile.lef flow/ofw_top/outline.tc
 
 $(CI_TOP_RESULTS)/1_synth.odb: $(CI_TILE_VIEW_FILES) $(CI_TOP_WORK)/outline.mk $(TOP_SYNTH_INPUTS)
 	$(CI_TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# reset paths into the sampled ports, on the synthesized top
+ci-reset-ports: $(CI_TOP_RESULTS)/1_synth.odb $(CI_TILE_VIEWS)/ofw_tile_slow.lib
+	$(MAKE) --no-print-directory reset-ports RESET_PORTS_WORK=$(CI_WORK)/reset_ports \
+		RESET_PORTS_NETLIST=$(CI_TOP_RESULTS)/1_2_yosys.v RESET_PORTS_SPEF=none \
+		RESET_PORTS_TILE_LIB=$(CI_TILE_VIEWS)/ofw_tile_slow.lib
 
 ci-early-top: $(CI_TOP_RESULTS)/1_synth.odb
 	$(CI_SIGNOFF) signoff/ofw_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(CI_TOP_RESULTS)/1_2_yosys.v \

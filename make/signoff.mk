@@ -16,8 +16,9 @@ signoff-top: signoff-tile $(TOP_FINAL)/6_final.gds
 # -k: every check runs and reports, and the target fails if any of them does
 own-checks: $(TILE_RESULTS)/6_final.gds $(TOP_FINAL)/6_final.gds
 	$(MAKE) -k --no-print-directory tile-check-final top-check-final top-check-clock top-check-holds \
-		slvt-share latency scan-shift flat-timing handoff handoff-check four-state
+		slvt-share latency scan-shift flat-timing handoff handoff-check four-state reset-ports
 
 own-checks-bad: $(TILE_RESULTS)/6_final.gds $(TOP_FINAL)/6_final.gds
 	$(MAKE) -k --no-print-directory tile-check-placed-bad tile-check-floorplan-bad top-check-floorplan-bad \
-		top-check-clock-bad top-check-holds-bad slvt-share-bad latency-bad scan-shift-bad flat-timing-bad four-state-bad
+		top-check-clock-bad top-check-holds-bad slvt-share-bad latency-bad scan-shift-bad flat-timing-bad four-state-bad \
+		reset-ports-bad

@@ -45,8 +45,8 @@ module ofw_intake (
   logic last_beat;
   logic discard;
 
-  // The async-asserted internal reset gates the ready register, so pix_ready
-  // falls in the very cycle core_rst_n falls.
+  // The intake's reset, a register, gates the ready register, so pix_ready
+  // falls at the edge that asserts it.
   assign pix_ready = ready & rst_n;
 
   // beat classes

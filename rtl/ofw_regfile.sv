@@ -226,22 +226,35 @@ module ofw_regfile (
     .received      (log_received)
   );
 
-  // Wake clear, a write during a clear in flight sends another after it
-  logic clear_wanted;
-  logic clear_start;
-  logic clear_idle;
+  // Wake clear. Each write takes RECEIVED one cycle after it; a write during
+  // a clear in flight sends its count after that clear.
+  logic       clear_write;
+  logic       clear_written;
+  logic [7:0] clear_received;
+  logic       clear_wanted;
+  logic       clear_start;
+  logic       clear_idle;
 
+  assign clear_write = write & (phase_word == WordWakeClear);
   assign clear_start = clear_wanted & clear_idle;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
+      clear_written <= 1'b0;
       clear_wanted <= 1'b0;
-    else
-      clear_wanted <= (write & (phase_word == WordWakeClear)) | (clear_wanted & ~clear_start);
+    end else begin
+      clear_written <= clear_write;
+      clear_wanted <= clear_write | (clear_wanted & ~clear_start);
+    end
+
+  // count of the latest write
+  always_ff @(posedge clk)
+    if (clear_written)
+      clear_received <= log_received;
 
   always_ff @(posedge clk)
     if (clear_start)
-      clear_count <= log_received;
+      clear_count <= clear_written ? log_received : clear_received;
 
   ofw_handshake_tx u_clear_tx (
     .clk   (clk),

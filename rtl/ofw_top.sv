@@ -39,7 +39,11 @@ module ofw_top import ofw_pkg::*; (
 
   // resets
   logic       core_rst_int_n;
+  logic       fab_rst_sync_n;
+  logic       fab_rst_stage_n;
   logic       fab_rst_int_n;
+  logic       intake_rst_stage_n;
+  logic       intake_rst_n;
   logic [7:0] tile_rst_n;
 
   ofw_reset_sync u_core_reset_sync (
@@ -51,8 +55,20 @@ module ofw_top import ofw_pkg::*; (
   ofw_reset_sync u_fab_reset_sync (
     .clk        (fab_clk),
     .rst_n      (fab_rst_n),
-    .rst_n_sync (fab_rst_int_n)
+    .rst_n_sync (fab_rst_sync_n)
   );
+
+  // The fabric side and the intake drive ports that the neighbours sample, so
+  // their resets are asserted at an edge, two registers after the synchronizer.
+  always_ff @(posedge fab_clk) begin
+    fab_rst_stage_n <= fab_rst_sync_n;
+    fab_rst_int_n <= fab_rst_stage_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    intake_rst_stage_n <= core_rst_int_n;
+    intake_rst_n <= intake_rst_stage_n;
+  end
 
   // One copy per tile, placed by its pins.
   always_ff @(posedge core_clk) begin
@@ -76,7 +92,7 @@ module ofw_top import ofw_pkg::*; (
 
   ofw_intake u_intake (
     .clk           (core_clk),
-    .rst_n         (core_rst_int_n),
+    .rst_n         (intake_rst_n),
     .test_mode     (test_mode),
     .pix_valid     (pix_valid),
     .pix_sof       (pix_sof),

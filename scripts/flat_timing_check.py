@@ -29,7 +29,7 @@ CROSSING_ROWS = [
     ("core reset", "core_clk", "fab_clk",
      r"u_core_reset_sync/rst_n_sync", r"u_regfile/u_core_reset_sync/first_stage"),
     ("fabric reset", "fab_clk", "core_clk",
-     r"u_fab_reset_sync/rst_n_sync", r"u_core_cross/u_fab_reset_sync/first_stage"),
+     r"fab_rst_int_n", r"u_core_cross/u_fab_reset_sync/first_stage"),
 ]
 RESET_PORTS = {"core_rst_n": "u_core_reset_sync/", "fab_rst_n": "u_fab_reset_sync/"}
 

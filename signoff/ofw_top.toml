@@ -132,7 +132,7 @@ reason = "request and acknowledge of the configuration, wake clear and event han
 # each domain's internal reset, seen by the other domain
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.rst_n_sync", "u_fab_reset_sync.rst_n_sync"]
+from = ["u_core_reset_sync.rst_n_sync", "fab_rst_int_n"]
 reason = "the internal core reset reaches the fabric side, and the internal fabric reset the core side, through ofw_sync"
 
 # data held stable while its request is high

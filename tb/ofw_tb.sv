@@ -523,7 +523,8 @@ module ofw_tb;
       if ($isunknown({pix_ready, wake_irq, wake_rules, vec_valid, vec_bx, vec_by, vec_dx, vec_dy, vec_sad,
                       vec_moving}))
         fail("a core output is unknown after reset");
-      if (pix_ready && !core_rst_n) fail("pix_ready high while core_rst_n is low");
+      if (pix_ready && !core_rst_n && core_reset_cycles >= 3)
+        fail("pix_ready high at the third core_clk edge after core_rst_n fell");
       if (core_rst_n && core_release_time > 0 && $realtime - core_release_time > 12.0 * core_period &&
           $realtime - core_release_time < 13.0 * core_period && !pix_ready)
         fail("pix_ready still low 12 cycles after core_rst_n rose");
@@ -555,8 +556,11 @@ module ofw_tb;
     if (accepted) begin
       accepted_beats++;
       if (hold_frame != null && hold_next_beat < 0) hold_next_beat = $realtime;
-      intake.put(pix_sof, pix_data);
-      if (intake.completed) frame_complete();
+      // beats taken after core_rst_n fell are lost with the intake's reset
+      if (core_rst_n) begin
+        intake.put(pix_sof, pix_data);
+        if (intake.completed) frame_complete();
+      end
     end
 
     if (!core_rst_n && !core_flushed) begin
