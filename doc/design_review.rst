@@ -33,8 +33,8 @@ R4    The wake clear travelled with the configuration  high      The clear has i
       the stream stopped wake stayed high for good.
 R5    A write issued in the first cycle after          high      ahb_hreadyout holds a transfer taken during the  fab_reset, core_reset
       fab_rst_n rises was answered OKAY while the                internal reset in its data phase. pix_ready is
-      slave was still in reset, and a beat could be              gated by the asynchronously asserted
-      taken in the cycle core_rst_n falls.                       synchronizer output.
+      slave was still in reset, and a beat could be              gated by the intake's reset, asserted at an
+      taken in the cycle core_rst_n falls.                       edge two registers after the synchronizer.
 R6    A register behind a clock gate whose enable is   high      Every gate's enable is ORed with its domain's    make four-state (Icarus),
       low in reset never sees an edge in reset, so it            reset in ``ofw_clock_gate``.                     core_reset
       stays unknown at power-up.

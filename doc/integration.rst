@@ -226,8 +226,11 @@ released through a synchronizer in their own domain. Each must stay low for
 at least 20 ns while both clocks run, which is five fabric cycles and twenty
 core cycles. They may be released in either order, each through its own
 synchronizer. No port accepts a transfer while the logic behind
-it is in reset. ``pix_ready`` falls in the cycle that ``core_rst_n`` falls,
-and ``ahb_hreadyout`` is high while ``fab_rst_n`` is low. Their behaviour in
+it is in reset. Every port changes only at an edge of its clock, also at a
+reset. ``pix_ready`` falls at the second ``core_clk`` edge after
+``core_rst_n`` falls (the third when the fall meets the first edge's setup
+window), and ``ahb_hreadyout`` is high from the first ``fab_clk`` edge after
+``fab_rst_n`` falls, while the fabric keeps the bus idle. Their behaviour in
 detail is in the specification, *Clocks, resets and modes*.
 
 Scan

@@ -12,8 +12,9 @@ Ports
 
 Outputs come from registers. ahb_hrdata is selected from registers in the
 data phase, and pix_ready, ahb_hreadyout and ahb_hresp are formed from
-registers and the internal resets. Inputs are sampled on the rising edge of
-their clock.
+registers, the intake's and the fabric side's resets among them, so every
+output changes only at an edge of its clock. Inputs are sampled on the rising
+edge of their clock.
 
 Clocks and resets
 -----------------
@@ -99,8 +100,12 @@ Pixel stream behaviour
 ======================
 
 A beat is accepted in each cycle with pix_valid and pix_ready high. pix_ready
-is low during a core reset, from the cycle in which core_rst_n falls, and rises
-in the first cycle after the internal reset releases. It is also low while a
+falls at the second core_clk edge after core_rst_n falls, or at the third when
+the fall comes within a flip-flop's setup window of the first, so no beat is
+accepted from the fourth edge on. Beats accepted before then are lost with the
+frame in progress. pix_ready rises two cycles after the internal reset
+releases, at the fourth core_clk edge after core_rst_n rises (or the fifth,
+as the synchronizer resolves). It is also low while a
 complete frame waits for the search to release a slot. The stream may pause at
 any beat. The error cases (beats before the first pix_sof, an early pix_sof,
 beats past 1,536) are listed in the specification.
@@ -122,7 +127,7 @@ offset    name            access  reset        meaning
 0x014     RULE1           RW      0x00000000   rule 1
 0x018     RULE2           RW      0x00000000   rule 2
 0x01C     RULE3           RW      0x00000000   rule 3
-0x020     STATUS          RO      0x00000000   [0] WAKE_IRQ, [4:1] WAKE_RULES, [8] CFG_BUSY
+0x020     STATUS          RO      0x00000100   [0] WAKE_IRQ, [4:1] WAKE_RULES, [8] CFG_BUSY
 0x024     WAKE_CLEAR      WO      none         any write requests a wake clear, reads as 0
 0x028     LOG_DATA        RO      0x00000000   oldest event record, a read removes it
 0x02C     LOG_STATUS      RO      0x00000000   [3:0] LEVEL, [15:8] DROPPED, [23:16] RECEIVED
@@ -147,6 +152,9 @@ Status and log
 
 STATUS.WAKE_IRQ and STATUS.WAKE_RULES are copies of wake_irq and wake_rules
 through synchronizers, so they lag the ports by up to three fabric cycles.
+After a fabric reset they read 0 until two fabric cycles after the internal
+reset releases, so a STATUS read held over the release, or the first transfer
+after it, returns them as 0.
 STATUS.CFG_BUSY is high from a configuration write until the core has
 acknowledged the snapshot that carries it. After a fabric reset, and while a
 core reset is seen, it reads 1 until the core has acknowledged the snapshot
@@ -195,10 +203,13 @@ Resets at the AHB port
 
 While fab_rst_n is low the fabric must keep ahb_htrans at IDLE and
 ahb_hready high, as an AHB-Lite interconnect does in reset, and
-ahb_hreadyout is then high from the first fab_clk edge. A transfer in its
-data phase when fab_rst_n falls is abandoned with the rest of the fabric. A
-transfer whose address phase is taken before the internal fabric reset has
-released is held in its data phase, with ahb_hreadyout low, until the
+ahb_hreadyout is then high from the first fab_clk edge. The internal fabric
+reset is asserted at the second fab_clk edge after fab_rst_n falls, or at the
+third when the fall comes within a flip-flop's setup window of the first. A
+transfer whose data phase ends before then is performed as usual, and the
+reset then returns what it wrote to the reset values (a wake clear it
+requested may still reach the core). A transfer whose address phase is taken
+before the internal fabric reset has released is held in its data phase, with ahb_hreadyout low, until the
 internal reset has released, and is then performed with the registers at
 their reset values.
 
@@ -218,13 +229,18 @@ configuration write in mid-frame                    Applied from the next frame 
 wake clear arriving in the cycle a rule fires       The firing wins: its bit and wake_irq are set.
 wake clear written after a firing that has not      The clear is ignored, because the RECEIVED count
 reached the log                                     it carries is below the core's record count.
-LOG_DATA read in the cycle a record arrives         The read returns the oldest record before the
-                                                    arrival (or zero if the log was empty), and the
+LOG_DATA read whose data phase ends at the fab_clk  The read returns the oldest record before the
+edge that stores a record                           arrival (or zero if the log was empty), and the
                                                     record is stored. With a full log the read frees
                                                     a place, so the record is stored, not dropped.
-LOG_STATUS read in the cycle a record arrives       The read returns the counts before the arrival.
+LOG_STATUS read whose data phase ends at the        The read returns the counts before the arrival.
+fab_clk edge that stores a record
+record stored at the edge that starts a read's      The read sees it. LOG_STATUS shows it, and with
+data phase                                          a full log it is dropped.
 two configuration writes before one snapshot        The snapshot carries both.
-pix_valid in the cycle core_rst_n falls             The beat is not accepted (pix_ready is low).
+pix_valid in the cycles after core_rst_n falls      The beat is accepted while pix_ready is still
+                                                    high, up to the third core_clk edge, and is lost
+                                                    with the frame in progress.
 AHB transfer in the first cycle after fab_rst_n     Held until the internal reset releases, then
 rises                                               performed.
 ==================================================  =================================================

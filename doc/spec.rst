@@ -256,7 +256,8 @@ interval between consecutive frames' last vectors is 1,699 cycles. At a full
 rate stream the intake needs 1,536 cycles a frame, less than the search, so the
 search paces the stream in steady state. The rotation adds three cycles, so
 consecutive frames' last launches are 1,547 cycles apart (1,643 at NUM_DX =
-20). The workload measures the interval between last vectors instead. It read
+20), and so are their last vectors in steady state. The workload reports the
+longest interval between last vectors in its run. It read
 1,644 cycles at NUM_DX = 20 in the sign-off runs of both levels
 (``bench_frame_cycles`` in ``runs/signoff.csv``) and 1,548 at NUM_DX = 12
 (``make bench-dx BENCH_DX=12``, see *Nowcast-OFW verification*, section
@@ -373,9 +374,11 @@ works with the stream stopped.
 
 A clear must never erase a firing that software could not have seen. Each
 write of WAKE_CLEAR therefore sends a clear that carries the log's RECEIVED
-count at the time it is sent (one fabric cycle after the write, or after the
-clear before it), and the core clears only if that count equals the number of
-records it has produced since the last fabric reset. Every record counted in
+count as it stood one fabric cycle after the write, and the core clears only
+if that count equals the number of records it has produced since the last
+fabric reset. A write that finds a clear in flight holds its count until that
+clear's handshake ends, and of several such writes the latest one's count is
+sent. Every record counted in
 RECEIVED is already in the log, so software can have seen it. Otherwise the
 clear is ignored, and the newer records wait in the log. A firing in the same
 cycle as a clear's arrival wins. Software clears first and then drains the
@@ -384,7 +387,7 @@ log. If it finds a record, it clears again.
 Event records cross to the fabric side under a four-phase handshake into an
 eight-entry log. A record that arrives while the log is full is dropped and
 counted in LOG_STATUS.DROPPED. Records dropped and stored both count in
-RECEIVED. The core queues up to four records. That queue can only fill when
+RECEIVED. The core queues up to four records besides the one in transfer. That queue can only fill when
 the fabric side stays in reset, or its clock is stopped, for longer than a
 frame, and a record that finds it full is lost and not counted.
 
@@ -435,7 +438,13 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
 through a synchronizer (``ofw_reset_sync``) in their own domain. All other
 registers use a synchronous reset or none, because no ASAP7 scan flip-flop has
-an asynchronous reset. Every clock gate's enable is ORed with its domain's
+an asynchronous reset. The intake and the whole fabric side drive ports that
+the neighbours sample, so they take the internal reset through two more
+registers of their clock (``intake_rst_n`` and ``fab_rst_int_n``), and their
+ports change only at clock edges. That reset is asserted at the second edge
+after the pin falls, or at the third when the fall comes within a flip-flop's
+setup window of the first, and released two edges after the synchronizer's
+output. Every clock gate's enable is ORed with its domain's
 reset, so registers behind a closed gate are still reset. The tile takes a
 registered copy of the internal core reset as its synchronous ``core_rst_n``.
 The RTL writes one copy for each tile, and synthesis merges the eight equal
@@ -463,22 +472,31 @@ core_rst_n alone           The intake waits for pix_sof, the roles return to the
                            sends it again, which it does when it sees the reset, so the
                            first searched frame after the reset has the programmed values.
                            The fabric side keeps its registers and log. Its RECEIVED count
-                           restarts at 0. A record in transfer may reach the log or be lost.
+                           reads 0 from when the fabric side sees the core reset until it
+                           sees the release, and counts again from 0. A record stored
+                           before then stays in the log. A record in transfer may reach
+                           the log or be lost.
 fab_rst_n alone            Every register returns to its reset value, the log empties and
                            the counts restart at 0. The reset values are sent to the core,
                            which applies them at its next frame start. The core keeps its
                            wake state, and records still queued are delivered after the
-                           release.
+                           release. A record in transfer may be delivered after the release
+                           or be lost.
 both                       Each as above.
 =========================  ================================================================
 
-``pix_ready`` is the ready register gated by the asynchronously asserted
-synchronizer output, so it falls in the cycle that ``core_rst_n`` falls. The
-intake raises it in the first cycle after the internal reset releases.
+``pix_ready`` is the ready register gated by the intake's reset, so it falls
+at the edge that asserts that reset. No beat is accepted from the fourth
+``core_clk`` edge after ``core_rst_n`` falls, and beats accepted before then
+are lost with the frame in progress. The intake raises ``pix_ready`` two
+cycles after the internal core reset releases.
 
-``ahb_hreadyout`` is high while ``fab_rst_n`` is low, when the fabric keeps the
-bus idle. The slave captures every address phase, in registers without reset,
-whenever ``ahb_hready`` is high. A transfer captured before the internal reset
+A transfer whose data phase ends before the internal fabric reset is
+asserted is performed as usual, and the reset then returns what it wrote to
+the reset values (a wake clear it requested may still reach the core).
+``ahb_hreadyout`` is high from the first ``fab_clk`` edge after ``fab_rst_n``
+falls, when the fabric keeps the bus idle. The slave captures every address
+phase, in registers without reset, whenever ``ahb_hready`` is high. A transfer captured before the internal reset
 has released stays in its data phase, with ``ahb_hreadyout`` low, until the
 internal reset releases, and is then performed. A transfer issued in the first
 cycle after ``fab_rst_n`` rises therefore waits instead of being lost.

@@ -115,8 +115,10 @@ Checkers
        within eight cycles. ``ahb_hreadyout`` must be high from the second
        fabric edge of a reset on.
    * - pixel stream
-     - ``pix_ready`` must be low in every cycle with ``core_rst_n`` low and high
-       12 cycles after its release. No beat may be taken more than 48 cycles
+     - ``pix_ready`` must be low from the third ``core_clk`` edge after
+       ``core_rst_n`` falls for as long as it stays low, and high 12 cycles
+       after its release. Beats taken after the fall are lost with the
+       intake's reset and are not given to the intake model. No beat may be taken more than 48 cycles
        before the last vector of the frame whose search a complete frame waits
        for.
    * - outputs known
@@ -464,13 +466,35 @@ reset (``tests/cases/four_state_gate_without_reset.sed``), which must fail.
 Both are part of ``make ci``, which passed from a clean clone at commit
 eccb99d.
 
+Reset paths at the ports
+========================
+
+A neighbour samples every output on its clock, so an output must not follow
+a reset pin between edges. No simulation shows this, so the check is a
+timing one. ``make reset-ports`` (``scripts/check_reset_ports.tcl``) reads
+the routed top with its parasitics in OpenSTA at SS, lets the timer pass
+through the set and clear arcs of the reset synchronizers
+(``sta_preset_clear_arcs_enabled``), and fails if any path runs from
+``core_rst_n`` or ``fab_rst_n`` to an output, or if an output that is not
+tied has no path from a register of its clock. Each output's worst setup
+slack against its clock goes to ``build/reset_ports/final/ports.txt``. CI
+runs the same check on the synthesized top. ``make reset-ports-bad`` runs
+it on ``tests/cases/reset_ports_ready_after_clear.v``, a ready port gated
+by a synchronizer that the pin clears, where it must fail.
+
+On the synthesized top of the RTL before the intake and the fabric side
+took their reset at a clock edge it failed on 33 of the 81 outputs:
+``pix_ready`` (4 paths from ``core_rst_n``), ``ahb_hreadyout`` (16),
+``ahb_hresp`` and 30 bits of ``ahb_hrdata`` (from ``fab_rst_n``), see
+``runs/reset_ports.rst``.
+
 Other values of NUM_DX
 ======================
 
 The bench follows the RTL's single value of NUM_DX. ``make bench-dx
 BENCH_DX=12`` builds it on a copy of the RTL with NUM_DX = 12 and runs
 ``workload``, ``random`` and ``edges``. All three passed at commit bbef50e,
-with a frame time of 1,548 cycles. The other runs carry cases written for
+with a longest interval between last vectors of 1,548 cycles. The other runs carry cases written for
 NUM_DX = 20 and were not run at 12.
 
 Not covered

@@ -6,7 +6,9 @@ RESET_PORTS_WORK ?= build/reset_ports
 RESET_PORTS_NETLIST ?= $(TOP_FINAL)/6_final.v
 RESET_PORTS_SPEF ?= $(TOP_FINAL)/6_final.spef
 RESET_PORTS_TILE_LIB ?= $(TILE_VIEWS)/ofw_tile_slow.lib
-RESET_PORTS_LIST = pix_ready core_clk ahb_hreadyout fab_clk ahb_hresp fab_clk ahb_hrdata[*] fab_clk
+RESET_PORTS_LIST = pix_ready core_clk wake_irq core_clk wake_rules[*] core_clk vec_* core_clk scan_out[0] core_clk \
+	scan_out[1] core_clk scan_out[2] core_clk scan_out[3] core_clk scan_out[4] core_clk scan_out[5] core_clk \
+	scan_out[6] core_clk scan_out[7] core_clk ahb_hreadyout fab_clk ahb_hresp fab_clk ahb_hrdata[*] fab_clk scan_out[8] fab_clk
 RESET_PORTS_LIBS = $(RESET_PORTS_TILE_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 RESET_PORTS_STA = sta -no_init -no_splash -threads 1 -exit scripts/check_reset_ports.tcl
 RESET_PORTS_CASE = tests/cases/reset_ports_ready_after_clear

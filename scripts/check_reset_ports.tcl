@@ -98,6 +98,12 @@ foreach {pattern clock} $::env(CHECK_PORTS) {
     if {$count > 0} {
       set reset_start [get_full_name [get_property [lindex $reset_paths 0] startpoint]]
     }
+    # a tied output has no path at all and never changes
+    set any [llength [find_timing_paths -to $port -path_delay max -unconstrained -group_path_count 1]]
+    if {$found == 0 && $any == 0} {
+      puts $out [format "%-18s %-9s %-9s %-44s %d" $name $clock - "(tied)" $count]
+      continue
+    }
     if {$found == 0} {
       puts $out [format "%-18s %-9s %-9s %-44s %d" $name $clock - "(none)" $count]
       puts "check_reset_ports: FAIL $name has no path from $clock"
