@@ -173,7 +173,7 @@ bench-dx:
 		--Mdir $(BENCH_DX_WORK)/obj --top-module ofw_tb -o bench \
 		tb/models/ICGx1_ASAP7_75t_R.v model/fakeram_256x128.v \
 		$(patsubst rtl/%,$(BENCH_DX_WORK)/rtl/%,$(TOP_RTL)) $(BENCH_FILES) > $(BENCH_DX_WORK)/build.log 2>&1
-	for run in workload random edges; do \
+	for run in workload random wake edges; do \
 		$(BENCH_DX_WORK)/obj/bench +test=$$run +seed=1 +period_ns=1 > $(BENCH_DX_WORK)/$$run.log 2>&1; \
 		grep -v "^- " $(BENCH_DX_WORK)/$$run.log | tail -1 | grep -q "^BENCH PASS" || { echo "NUM_DX $(BENCH_DX): $$run failed"; tail -3 $(BENCH_DX_WORK)/$$run.log; exit 1; }; \
 		echo "NUM_DX $(BENCH_DX): $$run passed"; grep FIGURE $(BENCH_DX_WORK)/$$run.log || true; \

@@ -175,10 +175,16 @@ review (*Design review*) by their ids.
      - R3, R9, S1
    * - ``wake``
      - a clear with the stream stopped, then 22 clears swept from about 30 ns
-       before to 400 ns after a frame's last vector
+       before to 400 ns after a frame's last vector. Then software's whole
+       protocol as pipelined transfers (clear, two LOG_DATA reads, 0 to 3
+       idle cycles, clear, LOG_DATA read) with rule 0 firing every frame,
+       its start swept over 11 fabric cycles before a record reaches the log
+       (``test_clear_sweep``, 44 points)
      - a clear before the firing leaves the fired bit, one written after the
        firing but before its record is in the log is ignored, a later one
-       acts, and each outcome occurs
+       acts, and each outcome occurs. In the sweep, a record left in the log
+       after the last LOG_DATA read that returned 0 must find ``wake_irq``
+       high
      - R4, S3
    * - ``config``
      - register reset values, masks and read-back, CFG_BUSY, two writes before
@@ -493,8 +499,12 @@ Other values of NUM_DX
 
 The bench follows the RTL's single value of NUM_DX. ``make bench-dx
 BENCH_DX=12`` builds it on a copy of the RTL with NUM_DX = 12 and runs
-``workload``, ``random`` and ``edges``. All three passed at commit bbef50e,
-with a longest interval between last vectors of 1,548 cycles. The other runs carry cases written for
+``workload``, ``random``, ``wake`` and ``edges``. On the RTL of commit
+37d39e7 the first three passed, ``workload`` with a longest interval between
+last vectors of 1,548 cycles, and ``edges`` failed (``no moving block with a
+SAD of 8,192 or more``). It failed the same way on the RTL of commit
+6122f20 and passed at commit bbef50e. The cause has not been traced, and
+the failure stays listed as a miss. The other runs carry cases written for
 NUM_DX = 20 and were not run at 12.
 
 Not covered

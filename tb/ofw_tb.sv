@@ -78,7 +78,8 @@ module ofw_tb;
       "workload": watchdog_ns = 30000.0;
       "random": watchdog_ns = 30000.0;
       "handshake_resets": watchdog_ns = 200000.0;
-      "wake": watchdog_ns = 120000.0;
+      "wake": watchdog_ns = 320000.0;
+      "clear_sweep": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", value)) watchdog_ns = value;
@@ -1535,6 +1536,152 @@ module ofw_tb;
     settle();
   endtask
 
+  // First rising fabric edge at or after t, the clock rising half a period
+  // after its offset
+  function automatic realtime next_fab_edge(realtime t);
+    realtime first = fab_offset + fab_period / 2.0;
+    return first + $ceil((t - first) / fab_period) * fab_period;
+  endfunction
+
+  // Transfers queued at this falling edge have their first address phase
+  // taken at the fabric edge edge_time.
+  task automatic wait_address_edge(realtime edge_time);
+    wait_until(edge_time - 1.75 * fab_period);
+    @(negedge fab_clk);
+  endtask
+
+  // Software's clear, drain and second clear as pipelined transfers, swept
+  // over the arrival of the next frame's record. Every point starts with one
+  // record in the log and wake_irq high, and a record left in the log after
+  // the last empty LOG_DATA read must find wake_irq still high.
+  task automatic test_clear_sweep();
+    ofw_scene scene = pan_scene(2);
+    int scene_time = 8;
+    int leads = 11;
+    int point = 0;
+    int read_during = 0;
+    int left_in_log = 0;
+    realtime reference_time;
+    realtime arrival_offset = 1.0e9;
+    bit [31:0] status;
+    record_t found[$];
+    int poll_ids[$];
+    bit primed = 0;
+
+    config_t cfg = reset_config();
+
+    cfg.rules[0] = make_rule(DIR_POS_X, 8, 0, 15, 1);
+    write_config(cfg);
+    queue_scene(scene, 0, scene_time);
+
+    // Measure the record's arrival after block (0,8) over four frames, which
+    // see every phase between the clocks. The record then reaches the log at
+    // the first fabric edge from the earliest of them on.
+    for (int frame = 0; frame < 4; frame++) begin
+      realtime offset = -1.0;
+      wait_block(0, 8);
+      reference_time = $realtime;
+      poll_ids.delete();
+      for (int n = 0; n < 160; n++) poll_ids.push_back(ahb_push(ADDR_LOG_STATUS, 0, 0, 3'd2, 0));
+      foreach (poll_ids[n]) ahb_wait(poll_ids[n]);
+      foreach (poll_ids[n])
+        if (offset < 0 && ahb_data[poll_ids[n]][23:16] != ahb_data[poll_ids[0]][23:16])
+          offset = ahb_done_time[poll_ids[n]] - fab_period - reference_time;
+      if (offset < 80.0) begin
+        fail($sformatf("bench schedule: a record reached the log %0.1f ns after block (0,8)", offset));
+        return;
+      end
+      if (offset < arrival_offset) arrival_offset = offset;
+    end
+    note($sformatf("records reach the log %0.1f ns or more after block (0,8)", arrival_offset));
+    reg_read(ADDR_LOG_STATUS, status, 0);
+    read_log_burst(int'(status[3:0]) + 1, found);
+
+    while (point < 4 * leads) begin
+      int idle = point / leads;
+      int lead = point % leads;
+      realtime arrival;
+      int clear_ids[2];
+      int read_ids[3];
+      bit [31:0] reads[3];
+      realtime empty_read_time;
+      bit wake;
+
+      if (beats.size() < 3 * BEATS) begin
+        queue_scene(scene, scene_time, 3);
+        scene_time += 3;
+      end
+      wait_block(0, 8);
+      reference_time = $realtime;
+      arrival = next_fab_edge(reference_time + arrival_offset - 0.5);
+
+      // After a point that emptied the log, the next firing refills it. Its
+      // arrival is polled around the expected edge to hold the sweep's placement.
+      if (!primed) begin
+        wait_address_edge(arrival - 2.0 * fab_period);
+        poll_ids.delete();
+        for (int n = 0; n < 5; n++) poll_ids.push_back(ahb_push(ADDR_LOG_STATUS, 0, 0, 3'd2, 0));
+        foreach (poll_ids[n]) ahb_wait(poll_ids[n]);
+        if (ahb_data[poll_ids[1]][23:16] != ahb_data[poll_ids[0]][23:16] ||
+            ahb_data[poll_ids[2]][23:16] == ahb_data[poll_ids[0]][23:16])
+          fail($sformatf("bench schedule: the record did not reach the log at %0.1f ns", arrival));
+        status = ahb_data[poll_ids[4]];
+        primed = status[3:0] == 1 && wake_irq;
+        if (!primed) begin
+          fail($sformatf("bench schedule: LOG_STATUS %h and wake_irq %0d after a firing", status, wake_irq));
+          return;
+        end
+        continue;
+      end
+
+      // clear, two reads, idle cycles, clear, read
+      wait_address_edge(arrival - lead * fab_period);
+      clear_ids[0] = ahb_push(ADDR_WAKE_CLEAR, 1, rng.next());
+      read_ids[0] = ahb_push(ADDR_LOG_DATA, 0, 0, 3'd2, 0);
+      read_ids[1] = ahb_push(ADDR_LOG_DATA, 0, 0, 3'd2, 0);
+      repeat (3 + idle) @(negedge fab_clk);
+      clear_ids[1] = ahb_push(ADDR_WAKE_CLEAR, 1, rng.next());
+      read_ids[2] = ahb_push(ADDR_LOG_DATA, 0, 0, 3'd2, 0);
+      ahb_wait(read_ids[2]);
+      foreach (read_ids[n]) reads[n] = ahb_data[read_ids[n]];
+      empty_read_time = reads[2] == 0 ? ahb_done_time[read_ids[2]] : ahb_done_time[read_ids[1]];
+
+      // after both clears have acted
+      wait_fab(30);
+      reg_read(ADDR_LOG_STATUS, status, 0);
+      wake = wake_irq;
+      note($sformatf("first clear %0d cycles before the record, %0d idle: LOG_DATA %h %h %h, LEVEL %0d, wake_irq %0d",
+                     lead, idle, reads[0], reads[1], reads[2], status[3:0], wake));
+      if (!reads[0][31]) fail("bench schedule: the log was empty at the first clear");
+      if (reads[1][31] || reads[2][31]) read_during++;
+      if (status[3:0] != 0) left_in_log++;
+      if (status[3:0] != 0 && !wake)
+        fail($sformatf("LOG_STATUS.LEVEL %0d and wake_irq low after the empty LOG_DATA read at %0.1f ns %s",
+                       status[3:0], empty_read_time,
+                       $sformatf("(first clear %0d cycles before the record, %0d idle)", lead, idle)));
+
+      // the next point starts from this record, or after the next firing
+      primed = status[3:0] == 1 && wake;
+      if (!primed) begin
+        found.delete();
+        read_log_burst(int'(status[3:0]) + 1, found);
+      end
+      point++;
+    end
+    note($sformatf("clear sweep: %0d points read the new record, %0d left it in the log", read_during, left_in_log));
+    if (read_during == 0 || left_in_log == 0) fail("the clear sweep did not cross the frame end");
+
+    // The raw reads bypassed the log model, so it restarts from the log's counts.
+    replace_stream();
+    settle();
+    reg_read(ADDR_LOG_STATUS, status, 0);
+    found.delete();
+    read_log_burst(int'(status[3:0]), found);
+    log_model.entries.delete();
+    log_model.dropped = status[15:8];
+    log_model.received = status[23:16];
+  endtask
+
   // The frame being voted keeps its configuration for its last 17 blocks.
   // This holds the case to content where the new configuration would give
   // other moving flags there, so a switch at the search start shows.
@@ -2085,7 +2232,11 @@ module ofw_tb;
       "workload": test_workload();
       "random": test_random();
       "rules": test_rules();
-      "wake": test_wake();
+      "wake": begin
+        test_wake();
+        test_clear_sweep();
+      end
+      "clear_sweep": test_clear_sweep();
       "config": test_config();
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
