@@ -99,4 +99,9 @@ top clean build 57dfc97      ofw_top    ECO timing   +10.7   n/a       +8.2     
 top clean build 57dfc97      ofw_top    ECO route    -21.0   n/a       -13.8      n/a       0      n/a      build_57dfc97_clean.rst
 top clean build 57dfc97      ofw_top    VT round     +29.0   0         +3.1       n/a       0      n/a      build_57dfc97_clean.rst
 top clean build 57dfc97      ofw_top    sign-off     +24.7   0         +3.1       n/a       0      5,944    build_57dfc97_clean.rst
+reset paths 6122f20          ofw_top    synthesis    n/a     n/a       n/a        n/a       n/a    n/a      reset_ports.rst
+reset paths 37d39e7          ofw_top    synthesis    n/a     n/a       n/a        n/a       n/a    n/a      reset_ports.rst
+top clean build 37d39e7      ofw_tile   sign-off     +34.6   0         +19.2      n/a       0      3,349    build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    tree         -2.4    -2.4      +19.6      n/a       n/a    n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    global rte   +5.9    0         +17.7      0         n/a    n/a      build_37d39e7_clean.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
