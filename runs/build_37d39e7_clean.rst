@@ -41,7 +41,8 @@ block, placement                01:08     17       beside bench runs
 block, clock tree               01:16     8        -2.4 ps SS, +19.6 ps FF; 6,077 hold buffers
 block, global route             01:47     31       no overflow; +5.9 ps SS, +17.7 ps FF;
                                                    6,615 hold buffers; beside CI
-block, detailed route           running
+block, detailed route           running   n/f      first pass 16,339 violations; 5,121 at 80%
+                                                   of the first repair pass after 61 minutes
 ==============================  ========  =======  ==============================================
 
 The clock tree stage reports core_clk at the 7,826 hub registers with a
@@ -50,6 +51,12 @@ ps, from 619.3 to 771.8 ps. The clean build of commit 57dfc97 had 4,374 and
 4,880 hold buffers after the same two stages; this placement, from the new
 netlist, buys 1,703 and 1,735 more. The cause has not been read from the
 paths yet.
+
+The detailed route began at 01:47. Its first pass left 16,339 violations,
+and at 02:47 its first repair pass stood at 80% with 5,121. The detailed
+route of commit 57dfc97 took 62 minutes in all, so this one is slower,
+with the 1,735 more hold buffers in the same outline as one likely cause,
+which has not been checked on the congestion map.
 
 Not yet run
 ===========
