@@ -41,8 +41,9 @@ block, placement                01:08     17       beside bench runs
 block, clock tree               01:16     8        -2.4 ps SS, +19.6 ps FF; 6,077 hold buffers
 block, global route             01:47     31       no overflow; +5.9 ps SS, +17.7 ps FF;
                                                    6,615 hold buffers; beside CI
-block, detailed route           running   n/f      first pass 16,339 violations; 5,121 at 80%
-                                                   of the first repair pass after 61 minutes
+block, detailed route           04:03     136      first pass 16,339 violations, 1 left
+block, final report and GDS     04:14     11       setup -7.0 ps SS, hold +5.4 ps FF
+ECO, edits and full route       running   n/f
 ==============================  ========  =======  ==============================================
 
 The clock tree stage reports core_clk at the 7,826 hub registers with a
@@ -53,14 +54,19 @@ netlist, buys 1,703 and 1,735 more. The cause has not been read from the
 paths yet.
 
 The detailed route began at 01:47. Its first pass left 16,339 violations,
-and at 02:47 its first repair pass stood at 80% with 5,121. The detailed
-route of commit 57dfc97 took 62 minutes in all, so this one is slower,
-with the 1,735 more hold buffers in the same outline as one likely cause,
-which has not been checked on the congestion map.
+2,208 after the first repair pass, 10 at the fifth and 1 at the end, which
+the ECO stage's full route takes up. It took 136 minutes, against 62 for
+commit 57dfc97. The 1,735 more hold buffers in the same outline are one
+likely cause, which has not been checked on the congestion map. The final
+report gives setup -7.0 ps (TNS -12.7 ps) at SS and hold +5.4 ps at FF on
+estimated parasitics, clock slew at the registers up to 102.1 ps, and
+core_clk at the hub registers with a mean of 636.8 ps, from 591.2 to
+754.6 ps, before the ECO stage (the block of commit 57dfc97: -11.7 ps and
++6.0 ps at the same point). The ECO stage began at 04:14.
 
 Not yet run
 ===========
 
-The detailed route, the ECO stage and the block's sign-off, the own checks
+The ECO stage and the block's sign-off, the own checks
 on the block (``make reset-ports`` on the routed netlist among them) and the
 ``--release`` runs had not ended when this record was written.

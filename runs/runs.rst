@@ -104,4 +104,5 @@ reset paths 37d39e7          ofw_top    synthesis    n/a     n/a       n/a      
 top clean build 37d39e7      ofw_tile   sign-off     +34.6   0         +19.2      n/a       0      3,349    build_37d39e7_clean.rst
 top clean build 37d39e7      ofw_top    tree         -2.4    -2.4      +19.6      n/a       n/a    n/a      build_37d39e7_clean.rst
 top clean build 37d39e7      ofw_top    global rte   +5.9    0         +17.7      0         n/a    n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    final        -7.0    -12.7     +5.4       n/a       n/a    n/a      build_37d39e7_clean.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
