@@ -5,8 +5,8 @@
 # left without routing: a cell swapped between ASAP7's LVT, RVT and SLVT
 # masters keeps its footprint and pins, so wires and fill stand. Hold gets a
 # slower master on the data path (LVT or SLVT to RVT), then slower clock
-# buffers behind the launching register (to RVT), then faster ones ahead
-# of the capture register (LVT to SLVT); setup a faster data
+# buffers behind the launching register (to RVT), then faster clock
+# buffers and gates ahead of the capture register; setup a faster data
 # path cell. Tiles and port registers clocked late get faster clock
 # buffers first. A swap that leaves any corner's worst slack below the
 # margin it had is taken back.
@@ -330,8 +330,13 @@ foreach round {1 2 3} {
       if {[eco_hold_slack $corner $endpoint_name] >= $margin} {
         continue
       }
-      # the capture register's clock buffers, up to four from its pin; an
-      # SRAM's clock pin is clk
+      # Capture clock earlier
+      # The capture register's clock cells to a faster master, from its pin
+      # back and through clock gates, six at most, until the path meets the
+      # margin; an SRAM's clock pin is clk. An input port's path has no
+      # launch clock: on the clean build of commit 37d39e7 pix_data[15] to
+      # u_intake/beat_data[15] kept -0.9 ps at FF behind the beat gate, whose
+      # two SLVT buffers were all this walk reached.
       set endpoint [sta::sta_to_db_pin [get_pins -quiet $endpoint_name]]
       if {$endpoint eq "NULL" || $endpoint eq ""} {
         continue
@@ -344,16 +349,30 @@ foreach round {1 2 3} {
         continue
       }
       set net [$clock_pin getNet]
-      for {set level 0} {$level < 4 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
-        set buffer [[$net getFirstOutput] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
+      for {set level 0} {$level < 6 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr level} {
+        if {[eco_hold_slack $corner $endpoint_name] >= $margin} {
           break
         }
-        set master [eco_flavour $buffer L SL]
-        if {$master ne "" && [eco_try $buffer $master]} {
+        set cell [[$net getFirstOutput] getInst]
+        set name [[$cell getMaster] getName]
+        if {[string match ICG* $name]} {
+          foreach {from to} {R L L SL} {
+            set master [eco_flavour $cell $from $to]
+            if {$master ne "" && [eco_try $cell $master]} {
+              incr swaps
+            }
+          }
+          set net [[$cell findITerm CLK] getNet]
+          continue
+        }
+        if {![string match BUF* $name]} {
+          break
+        }
+        set master [eco_flavour $cell L SL]
+        if {$master ne "" && [eco_try $cell $master]} {
           incr swaps
         }
-        set net [[$buffer findITerm A] getNet]
+        set net [[$cell findITerm A] getNet]
       }
     }
     foreach item [eco_paths $corner max] {
