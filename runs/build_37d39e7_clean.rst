@@ -23,9 +23,23 @@ Verdicts
 
    ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+   ofw_top    SIGNOFF FAIL ofw_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
 The tile's figures are those recorded before (setup +34.6 ps at SS, hold
 +19.2 ps at FF, cell area 3,349.2 um2), and its record check passed. The
-block had not reached sign-off when this record was written.
+block failed two checks:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 416 s
+           fail hold/func/FF: -0.00087 ns (at least 0), pix_data[15] to u_intake/beat_data[15]$_DFF_P_/D; 1 of 20082 endpoints miss, by 0.00087 ns in all
+           fail hold/shift/FF: -0.00087 ns (at least 0), pix_data[15] to u_intake/beat_data[15]$_DFF_P_/D; 1 of 20082 endpoints miss, by 0.00087 ns in all
+   FAIL  record       15 of 16 items passed, 0 s
+           fail cell_area_um2: 6095.5, recorded as 5943.8 (within 119)
+   figures: ... cell_area_um2=6095.5 wire_length_um=6.9801e+05 power_mw=168.3 period_ns=1 setup_slack_ns=0.027873 hold_slack_ns=-0.00087 ...
+
+The record check compares with the figures of the block of commit 57dfc97,
+and fails on any block with another cell area.
 
 Stage times
 ===========
@@ -43,7 +57,15 @@ block, global route             01:47     31       no overflow; +5.9 ps SS, +17.
                                                    6,615 hold buffers; beside CI
 block, detailed route           04:03     136      first pass 16,339 violations, 1 left
 block, final report and GDS     04:14     11       setup -7.0 ps SS, hold +5.4 ps FF
-ECO, edits and full route       running   n/f
+ECO, edits and full route       07:32     152      0 violations; run again from its start
+                                                   at 05:00, see below
+ECO, routes of violations       07:32     0        0 violations
+ECO, timing round               10:00     148      repair 11 minutes, full route 137 minutes,
+                                                   0 violations
+ECO, threshold-voltage round    10:02     2        19 swaps; hold -3.2 ps FF left
+final report and GDS            10:10     8
+block, sign-off                 11:12     62       SIGNOFF FAIL: slack (hold) and record
+own checks on the block         11:24              see below
 ==============================  ========  =======  ==============================================
 
 The clock tree stage reports core_clk at the 7,826 hub registers with a
@@ -62,11 +84,99 @@ report gives setup -7.0 ps (TNS -12.7 ps) at SS and hold +5.4 ps at FF on
 estimated parasitics, clock slew at the registers up to 102.1 ps, and
 core_clk at the hub registers with a mean of 636.8 ps, from 591.2 to
 754.6 ps, before the ECO stage (the block of commit 57dfc97: -11.7 ps and
-+6.0 ps at the same point). The ECO stage began at 04:14.
++6.0 ps at the same point). The ECO stage began at 04:14 and was stopped
+with the machine's session before it ended. The same folder ran ``make -k
+-j3 signoff`` again from 05:00: the stages before the ECO were up to date
+by content, the tile's sign-off ran again (SIGNOFF PASS, 28 checks) and the
+ECO stage started from its first step.
+
+ECO stage
+=========
+
+The ECO's edits found the hub's 7,826 registers at a mean of 625.4 ps,
+gave the 129 port registers eleven leaves of their own and put delay
+buffers ahead of u_tile0, u_tile1 and u_tile2 (90, 75 and 82 ps ahead of
+the mean). Its full route took 152 minutes from the restart (first pass
+16,352 violations, 2,383 after the first repair pass, none at the end).
+
+The timing round extracted the routed block and read setup -38.4 ps at SS
+and hold -9.0 ps at FF. Its repair (43 hold endpoints, 227 slew misses, 66
+new cells and 32 resized) gave +8.9 ps at SS and +8.0 ps at FF on the
+extracted values, and it then routed 42,290 nets again, whose first pass
+left 16,498 violations, 2,444 after the first repair pass and none at the
+end. On the new extraction it read +15.8 ps at SS and -1.8 ps at TT and
+-12.5 ps at FF for hold. The threshold-voltage round then made 19 swaps
+and left setup +27.9 ps at SS and hold -3.2 ps at FF, on two paths it
+could not mend.
+
+Sign-off read one of them: pix_data[15] to u_intake/beat_data[15] at
+-0.87 ps at FF. The data side is an input buffer between two hold buffers,
+all RVT already, and an input port has no launch clock to slow. The
+capture side is two SLVT buffers behind u_intake's beat gate, and the
+round's walk up the capture clock stopped at the gate. A session of the
+final block at FF alone, with sign-off's reading of -0.87 ps, gave +2.9 ps
+with the two LVT buffers that feed the gate in SLVT and +7.8 ps with the
+gate in SLVT too; setup at SS stayed +27.9 ps. Commit b05703c lets the
+round's capture walk pass clock gates and swap them.
+
+Own checks on the block
+=======================
+
+=========================  ======  ==================================================
+check                      result  figure
+=========================  ======  ==================================================
+flat timing                pass    func hold +2.6 ps FF, setup +27.9 ps SS
+clock tree, SS             miss    slew 74.9 ps at clkbuf_eco_timing_1/A (70); hub
+                                   spread 108.6 ps, mean 611.4 ps, port registers
+                                   within 43.4 ps, tiles within 41.6 ps, SRAMs
+                                   -59.7 to +8.5 ps
+clock tree, TT             miss    slew 71.0 ps at the same pin (60)
+hold buffers               miss    7,349 (under 2,000)
+SLVT share                 pass    hub 19.29 %, tile 17.82 % (28 %)
+hub latency                pass    14 cycles (14)
+four-state run             pass
+reset ports, routed        pass    81 ports, none reached from a reset pin
+scan shift                 pass    9 chains
+floorplan, hand-off        pass
+=========================  ======  ==================================================
+
+The clock slew miss is on the net of clkbuf_leaf_73, which drives four
+BUFx16f inputs after the timing round's slew repair split the loads of
+clkbuf_eco_feed_9 onto clkbuf_eco_timing_1 and clkbuf_eco_timing_5 on the
+same net. The repair reads the slew at the loads of the net it splits,
+not at the net ahead of it. The driver in SLVT gives 72.7 ps at SS, still
+over 70; the mend needs the timing round and a full route again, and has
+not been made.
+
+Hold buffers before the ECO
+===========================
+
+``scripts/hold_census.tcl`` on the routed block before the ECO
+(``base/6_final.odb``, FF alone, 2 threads, by hand):
+
+.. code-block:: text
+
+   hold_census: 6615 hold buffers
+   hold_census:  3569 reach a data input (D)
+   hold_census:    1869 capture minus launch clock 20..40 ps
+   hold_census:     586 clock groups u_ref_window/g_staging\[3\].u_gate/u_icg to u_ref_window/g_position\[3\].u_gate/u_icg
+   hold_census:     585 clock groups u_ref_window/g_staging\[5\].u_gate/u_icg to u_ref_window/g_position\[5\].u_gate/u_icg
+   hold_census:     334 clock groups u_vote/u_pending_gate/u_icg to u_vote/u_active_gate/u_icg
+   hold_census:   114 reach a fakeram_256x128 input
+   hold_census:   632 reach a fakeram_256x128 input, through a gate
+   hold_census:  2300 reach a scan input (SI)
+   hold_census: 3977 hold buffers not needed by the present clocks with 8 ps kept at FF (estimate)
+
+(excerpt). Against the block of commit e0ec9fb (``runs/top_hold_buffers.rst``),
+the data inputs take 1,700 more, nearly all on shifts between clock-gate
+groups whose capture clock comes 20 to 40 ps after the launch clock: the
+tree of this placement clocks u_ref_window's position groups 3 and 5, and
+u_vote's active group, that much later than the groups that feed them. The
+RTL change did not touch these units; the placement of the new netlist
+did. The tree has not been changed for it.
 
 Not yet run
 ===========
 
-The ECO stage and the block's sign-off, the own checks
-on the block (``make reset-ports`` on the routed netlist among them) and the
-``--release`` runs had not ended when this record was written.
+The threshold-voltage round of the commit that mends the capture walk,
+and the block's sign-off after it; the ``--release`` runs.

@@ -13,16 +13,16 @@ ofw_tile,synth_cells,25485
 ofw_tile,timed_endpoints,8860
 ofw_tile,wire_length_um,103314
 ofw_top,bench_frame_cycles,1644
-ofw_top,cell_area_um2,5943.83
+ofw_top,cell_area_um2,6095.55
 ofw_top,core_area_um2,131568
 ofw_top,die_area_um2,131752
 ofw_top,excepted_endpoints,1120
 ofw_top,exceptions,16
-ofw_top,hold_slack_ns,0.003053
+ofw_top,hold_slack_ns,0.003045
 ofw_top,max_delays_ns,1
 ofw_top,period_ns,1
-ofw_top,power_mw,168.138
-ofw_top,setup_slack_ns,0.024706
-ofw_top,synth_cells,30238
-ofw_top,timed_endpoints,40792
-ofw_top,wire_length_um,695558
+ofw_top,power_mw,168.301
+ofw_top,setup_slack_ns,0.027873
+ofw_top,synth_cells,30320
+ofw_top,timed_endpoints,40840
+ofw_top,wire_length_um,698008
