@@ -19,10 +19,12 @@ that read them.
 Verdicts
 ========
 
+``make -k -j3 signoff`` at commit 37d39e7 (plain ``signoff run`` on each
+level):
+
 .. code-block:: text
 
    ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
    ofw_top    SIGNOFF FAIL ofw_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's figures are those recorded before (setup +34.6 ps at SS, hold
@@ -36,10 +38,35 @@ block failed two checks:
            fail hold/shift/FF: -0.00087 ns (at least 0), pix_data[15] to u_intake/beat_data[15]$_DFF_P_/D; 1 of 20082 endpoints miss, by 0.00087 ns in all
    FAIL  record       15 of 16 items passed, 0 s
            fail cell_area_um2: 6095.5, recorded as 5943.8 (within 119)
-   figures: ... cell_area_um2=6095.5 wire_length_um=6.9801e+05 power_mw=168.3 period_ns=1 setup_slack_ns=0.027873 hold_slack_ns=-0.00087 ...
 
-The record check compares with the figures of the block of commit 57dfc97,
-and fails on any block with another cell area.
+The record check compared with the figures of the block of commit 57dfc97.
+The same folder, brought to commit b05703c, ran ``make -j3 top-eco`` (the
+threshold-voltage round, the final report and the GDS again; the stages
+before it were up to date by content), then ``signoff run
+signoff/ofw_top.toml --record -j 8 --out build/signoff_record`` beside
+``make -k -j2 own-checks``:
+
+.. code-block:: text
+
+   ofw_top    SIGNOFF PASS ofw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_frame_cycles=1644 synth_cells=30320 die_area_um2=1.3175e+05 core_area_um2=1.3157e+05 cell_area_um2=6095.5 wire_length_um=6.9801e+05 power_mw=168.3 period_ns=1 setup_slack_ns=0.027873 hold_slack_ns=0.003045 timed_endpoints=40840 exceptions=16 excepted_endpoints=1120 max_delays_ns=1
+
+Its figures are those committed in ``runs/signoff.csv``. With that file
+in place, both levels were then signed off again under the release bars,
+side by side (``signoff run signoff/NAME.toml --release``, the block at 8
+jobs with ``--out build/signoff_release_top``, the tile at 4 with
+``--out build/signoff_release_tile``):
+
+.. code-block:: text
+
+   ofw_tile   SIGNOFF PASS ofw_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   ofw_top    SIGNOFF PASS ofw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The block's record check passed all 16 items against the committed
+figures.
+
+Picture: ``runs/ofw_top_37d39e7_final.png`` (``make top-image`` on the
+block of commit b05703c).
 
 Stage times
 ===========
@@ -66,6 +93,10 @@ ECO, threshold-voltage round    10:02     2        19 swaps; hold -3.2 ps FF lef
 final report and GDS            10:10     8
 block, sign-off                 11:12     62       SIGNOFF FAIL: slack (hold) and record
 own checks on the block         11:24              see below
+VT round again, b05703c         14:31     3        22 swaps; hold +3.0 ps FF
+final report and GDS            14:39     8
+block, sign-off ``--record``    16:21     93       SIGNOFF PASS; beside own checks and CI
+sign-off ``--release``, both     17:35     73       SIGNOFF PASS, both levels
 ==============================  ========  =======  ==============================================
 
 The clock tree stage reports core_clk at the 7,826 hub registers with a
@@ -122,23 +153,34 @@ round's capture walk pass clock gates and swap them.
 Own checks on the block
 =======================
 
+``make -k -j2 own-checks`` on the block of commit b05703c (the first block
+gave the same figures, but flat timing's hold at FF was +2.6 ps):
+
 =========================  ======  ==================================================
 check                      result  figure
 =========================  ======  ==================================================
-flat timing                pass    func hold +2.6 ps FF, setup +27.9 ps SS
+flat timing                pass    func setup +27.9 ps SS, hold +3.0 ps FF
 clock tree, SS             miss    slew 74.9 ps at clkbuf_eco_timing_1/A (70); hub
-                                   spread 108.6 ps, mean 611.4 ps, port registers
-                                   within 43.4 ps, tiles within 41.6 ps, SRAMs
-                                   -59.7 to +8.5 ps
+                                   mean 611.2 ps, spread 108.6 ps, port registers
+                                   within 43.6 ps, tiles -41.5 to +21.2 ps, SRAMs
+                                   -59.6 to +8.6 ps
 clock tree, TT             miss    slew 71.0 ps at the same pin (60)
 hold buffers               miss    7,349 (under 2,000)
-SLVT share                 pass    hub 19.29 %, tile 17.82 % (28 %)
+SLVT share                 pass    hub 19.30 %, tile 17.82 % (28 %)
 hub latency                pass    14 cycles (14)
 four-state run             pass
 reset ports, routed        pass    81 ports, none reached from a reset pin
-scan shift                 pass    9 chains
-floorplan, hand-off        pass
+scan shift                 pass    9 chains of the block, the tile's chain
+floorplan, placed cells    pass    both levels
+hand-off                   pass    Liberty ports within 3.13 ps of sign-off,
+                                   integration and GDS checks
 =========================  ======  ==================================================
+
+The Liberty check reads sign-off's reports; in ``own-checks`` it read
+those of the first block's sign-off, left in ``build/signoff/ofw_top``,
+and failed (pix_data hold at SS 18.39 ps apart, from the beat gate's
+swaps). ``make handoff-check HANDOFF_TOP_SIGNOFF=build/signoff_record``
+then passed, with the figure above.
 
 The clock slew miss is on the net of clkbuf_leaf_73, which drives four
 BUFx16f inputs after the timing round's slew repair split the loads of
@@ -174,9 +216,3 @@ tree of this placement clocks u_ref_window's position groups 3 and 5, and
 u_vote's active group, that much later than the groups that feed them. The
 RTL change did not touch these units; the placement of the new netlist
 did. The tree has not been changed for it.
-
-Not yet run
-===========
-
-The threshold-voltage round of the commit that mends the capture walk,
-and the block's sign-off after it; the ``--release`` runs.

@@ -105,4 +105,12 @@ top clean build 37d39e7      ofw_tile   sign-off     +34.6   0         +19.2    
 top clean build 37d39e7      ofw_top    tree         -2.4    -2.4      +19.6      n/a       n/a    n/a      build_37d39e7_clean.rst
 top clean build 37d39e7      ofw_top    global rte   +5.9    0         +17.7      0         n/a    n/a      build_37d39e7_clean.rst
 top clean build 37d39e7      ofw_top    final        -7.0    -12.7     +5.4       n/a       n/a    n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    ECO timing   +8.9    n/a       +8.0       n/a       n/a    n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    ECO route    +15.8   n/a       -12.5      n/a       0      n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    VT round     +27.9   0         -3.2       n/a       0      n/a      build_37d39e7_clean.rst
+top clean build 37d39e7      ofw_top    sign-off     +27.9   0         -0.9       n/a       0      6,096    build_37d39e7_clean.rst
+top 37d39e7, VT b05703c      ofw_top    VT round     +27.9   0         +3.0       n/a       0      n/a      build_37d39e7_clean.rst
+top 37d39e7, VT b05703c      ofw_top    sign-off     +27.9   0         +3.0       n/a       0      6,096    build_37d39e7_clean.rst
+top 37d39e7, VT b05703c      ofw_tile   release      +34.6   0         +19.2      n/a       0      3,349    build_37d39e7_clean.rst
+top 37d39e7, VT b05703c      ofw_top    release      +27.9   0         +3.0       n/a       0      6,096    build_37d39e7_clean.rst
 ===========================  =========  ===========  ======  ========  =========  ========  =====  =======  =================================
